@@ -1,0 +1,3 @@
+include tools/synth.mk
+include tools/pnr.mk
+include tools/sim.mk
