@@ -47,7 +47,9 @@ status        code    meaning
 ``FAULT``     2       translated from a cached entry, and the access faults;
                       ``resp_fault`` gives the code
 ``RETRY``     3       not accepted because the miss queue (8 entries) or the
-                      token sequencer is full; the core presents it again
+                      token sequencer is full; the core presents it again.
+                      When fewer entries are free than misses in one cycle,
+                      which port gets ``RETRY`` is free
 ============  ======  ========================================================
 
 Access types:
@@ -283,9 +285,13 @@ used.
 Caching rules seen at the ports:
 
 * A leaf with A = 0 is never cached. A request that meets it gets ``ASSIST``.
+  A walk whose result gives any of its waiting requests ``ASSIST`` (a
+  ``STORE`` waiting on a leaf with D = 0, say) fills nothing.
 * A ``STORE`` that finds a cached translation with D = 0 gets ``ASSIST``, and
-  that page is removed from every level of caching before the response, so
-  the core's replay, after it has set D, walks again and sees the new entry.
+  that page is removed from every level of caching, so the core's replay,
+  after it has set D, walks again and sees the new entry. A request presented
+  in the cycle of the ``ASSIST`` response or completion, or later, never finds
+  the removed entry; one presented a cycle earlier may still hit it.
 * A faulting translation may stay cached; only ``ASSIST`` removes it.
 
 Token update
@@ -350,6 +356,11 @@ If ``rst_n`` is first sampled high in cycle k, the first request that is
 accepted is one presented in cycle k+2, and ``dc_ret_ready`` and the other
 ready outputs are first high in cycle k+2.
 
+While the core domain is in reset, invalidations and changes of
+``ptw_root`` are ignored (the sweep after reset covers them), and the root
+register follows ``ptw_root``, so the first cycle after reset is no change of
+root.
+
 While the core domain is in reset:
 
 * no AGU request is accepted or answered; responses and completions of
@@ -367,7 +378,10 @@ complete after it, or ``RETRY`` once the miss queue is full.
 ``presetn`` is handled the same way in the ``pclk`` domain, two ``pclk``
 cycles each way. A reset of the APB domain alone changes no register and no
 translation. While the core domain is in reset, an APB access completes with
-``pslverr`` high and changes nothing.
+``pslverr`` high and changes nothing. An access already crossing when the
+core reset starts completes either normally or with ``pslverr``; every
+register write is idempotent, and after the reset the registers hold their
+reset values.
 
 Registers
 ---------
@@ -421,7 +435,10 @@ Memory words
 
 Each 64-bit word carries odd parity in bit 63 over bits 62:0, so an all-zero
 or all-one word reads as an error. A parity error in either word of a way
-reads as a miss of that way, clears the way's entry and is logged.
+reads as a miss of that way, clears the way's entry and is logged. The L2 tag
+word is checked on every lookup, and the L2 data word only where its tag word
+is valid with good parity, because the sweep writes tag words alone. Walk-cache
+words are checked only where the way's valid flop is set.
 
 L2 tag word (256 sets, set = VPN[7:0], VPN = vaddr[47:12]):
 

@@ -17,6 +17,33 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# RESET BUDGETS
+# The locked limits leave the resets out; they get the budgets of their clocks' fastest interfaces.
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["presetn"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+# Scan ports are held by case analysis in func; their budgets there match the AGU ports'.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
+# Shift mode runs every clock at 10 ns, so each port gets 40% of the period.
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # PORT DRIVERS AND LOADS
 
 [[timing.port]]
@@ -41,3 +68,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.core_ack", "u_apb_bridge.core_ready", "u_apb_bridge.request"]
+reason = "APB handshake levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.request_addr", "u_apb_bridge.request_wdata", "u_apb_bridge.request_write"]
+reason = "held in pclk while the request is high, and read only while the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.core_rdata", "u_apb_bridge.core_err"]
+reason = "held in clk while the acknowledge is high, and taken once the synchronized acknowledge is seen"
