@@ -1,3 +1,3 @@
-include tools/synth.mk
-include tools/pnr.mk
-include tools/sim.mk
+-include tools/synth.mk
+-include tools/pnr.mk
+-include tools/sim.mk
