@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reviewers who had no part in
+it. They worked concrete cases through it by hand and reported only faults
+they could show. The first review found DR-1 to DR-11. A second reading of the
+revised plan found six more cases, R2-1 to R2-6. Every fix below is part of
+*Axbridge-TLB specification* and, where a port sees it, of *Axbridge-TLB
+interface*.
+
+A test is named by its testbench run (``+test=NAME``). A run under runs/ is a
+placed or signed-off timing or IR result. The status stays "planned" until the
+test or run has passed on the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 12 8
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - DR-1
+     - Three ports miss one page in one cycle and merge, but one L2 lookup
+       gives one completion, so two of the three ``MISS`` answers are never
+       completed.
+     - serious
+     - One waiter per miss-queue entry, entries of one page share the first
+       lookup, a one-a-cycle completion arbiter (oldest first) over entries,
+       walks and tokens, ``RETRY`` when full, permission check per waiter.
+     - ``+test=dr1``
+     - planned
+   * - DR-2
+     - A search of page P in the cycle P is filled into the L1 misses, and
+       either joins an entry already completing or makes a second L1 entry.
+     - serious
+     - Fill-to-search bypass in the fill cycle, a fill that finds its VPN
+       updates that entry, and an assertion that at most one entry matches.
+     - ``+test=dr2``
+     - planned
+   * - DR-3
+     - An L2 lookup or walk in flight when P is invalidated fills the old
+       translation afterwards.
+     - serious
+     - Every invalidation and root change marks lookups and walks in flight
+       no-fill, and an invalidation wins over a fill in the same cycle.
+     - ``+test=dr3``
+     - planned
+   * - DR-4
+     - Invalidating one address of a split 2 MB page leaves its other pieces,
+       and a changed directory entry survives in the walk cache.
+     - serious
+     - Page size in the L1 entry and L2 tag, L1 compare under it, an L2 sweep
+       while the split flag is set, walk-cache valid bits cleared by every
+       invalidation.
+     - ``+test=dr4``
+     - planned
+   * - DR-5
+     - A token compare that fails skips the write, so the locked line is never
+       released.
+     - serious
+     - Every locked read that returns data is followed by exactly one
+       releasing write, with the read value when the compare fails.
+     - ``+test=token``
+     - planned
+   * - DR-6
+     - After a core reset alone the macros still hold old words, and a lookup
+       in the first cycle after reset hits one (an all-one word also passes
+       even parity).
+     - serious
+     - Sweep of all L2 sets from the first cycle after reset with lookups
+       held, odd parity, L1 valid bits reset even where gated.
+     - ``+test=resets``, gate simulation from all ones
+     - planned
+   * - DR-7
+     - Lookup, select and permission check in one cycle come to 913 ps in LVT
+       against 808 ps, worse with the ports spread along the edge.
+     - serious
+     - Permission check and status encode moved after the response register,
+       AGU pins and L1 array in the middle 100 um of the west edge, SLVT where
+       needed.
+     - placed timing of the lookup cycle per port, runs/
+     - planned
+   * - DR-8
+     - A push to a page with W = 0 and D = 0 gets the dirty assist, and the
+       core's assist turns a read-only page into a shadow-stack page.
+     - moderate
+     - Priority of presence, reserved type, shadow-stack and write rules,
+       then the assist, so no write to a page with W = 0 gets the assist.
+     - ``+test=permissions``
+     - planned
+   * - DR-9
+     - A feedthrough station gated on ``ctrl`` holds old data while ``ctrl``
+       is idle, so the output differs from the input two cycles earlier.
+     - moderate
+     - The stations are never clock-gated.
+     - ``+test=latency``
+     - planned
+   * - DR-10
+     - A parity tree ahead of the masking and the run west makes the
+       convergence cycle 820 ps against 808 ps.
+     - moderate
+     - Both words checked beside the macros in the read cycle, one qualified
+       hit a way registered.
+     - placed timing of the convergence cycle, runs/
+     - planned
+   * - DR-11
+     - Over the macro field at 1.6 W/mm2 an M5-only lower grid adds about 1%
+       to a 2.9% drop, above the 3% limit.
+     - moderate
+     - M6 and M7 straps over the macro field and walk-cache column, the
+       feedthrough tracks kept clear, and a stated 50 um bump grid.
+     - sign-off IR check
+     - planned
+   * - R2-1
+     - A load issued after an invalidation joins an older walk marked no-fill
+       and returns the old frame, and later loads can keep joining it.
+     - serious
+     - No request presented after an invalidation shares a lookup, walk or
+       result marked no-fill. It starts a new lookup of its own.
+     - ``+test=review2``
+     - planned
+   * - R2-2
+     - A lookup between an invalidation and its L2 tag write reads the old tag
+       and refills the cleared L1.
+     - serious
+     - L2 lookups held from the invalidation until its tag write is done, and
+       a second invalidation meanwhile, or the split flag, widens it to a
+       full sweep.
+     - ``+test=review2``
+     - planned
+   * - R2-3
+     - A store to a page cached with D = 0 gets ``ASSIST``, and its replay
+       finds the same entry and gets ``ASSIST`` again for ever.
+     - serious
+     - The page is removed from the L1 and L2 before the ``ASSIST`` response
+       or completion, so that the replay walks.
+     - ``+test=review2``
+     - planned
+   * - R2-4
+     - One W bit cannot tell a shadow-stack page from a page write-protected
+       at an upper level, so either pushes or stores get through.
+     - serious
+     - W is the AND over all levels and SS is leaf W = 0, leaf D = 1 with
+       W = 1 above, both kept in the L1 and L2, and the cumulative W in the
+       walk cache.
+     - ``+test=review2``
+     - planned
+   * - R2-5
+     - A walker response or a data-cache lock held over a core reset answers
+       the first new walk, or locks the line for ever.
+     - serious
+     - While ``rst_n`` is asserted the walker discards its requests and
+       responses, and the data cache discards its own and releases any lock,
+       before ``rst_n`` is released.
+     - ``+test=review2``
+     - planned
+   * - R2-6
+     - ``rst_n`` and ``presetn`` have no input delay, so their release is not
+       timed and can reach some flops a cycle later than others.
+     - moderate
+     - Minimum and maximum input delays in func (300 ps for ``rst_n``, 4 ns
+       for ``presetn``), each reset registered at the pin and distributed
+       through timed stages of equal depth.
+     - the constraints, ``signoff --early``
+     - planned
