@@ -243,9 +243,11 @@ bits     name   meaning
 
 The walk ends with:
 
-* ``WALK_ERROR`` when ``ptw_resp_error`` is high, or when a non-leaf entry
-  points at a table at or above 2^48 (``ADDR[51:48]`` not zero);
-* ``NOT_PRESENT`` when an entry has P = 0;
+* ``WALK_ERROR`` when ``ptw_resp_error`` is high, or when a present non-leaf
+  entry points at a table at or above 2^48 (``ADDR[51:48]`` not zero);
+* ``NOT_PRESENT`` when an entry read without error has P = 0;
+
+Only ``ptw_resp_error`` is logged (``ERR_LOG`` source 5).
 * otherwise a leaf of 4 KB, 2 MB or 1 GB. The physical address is the frame
   with the virtual address's offset within the page.
 
@@ -379,9 +381,11 @@ complete after it, or ``RETRY`` once the miss queue is full.
 cycles each way. A reset of the APB domain alone changes no register and no
 translation. While the core domain is in reset, an APB access completes with
 ``pslverr`` high and changes nothing. An access already crossing when the
-core reset starts completes either normally or with ``pslverr``; every
-register write is idempotent, and after the reset the registers hold their
-reset values.
+core reset starts completes either normally or with ``pslverr``, and one that
+completes with ``pslverr`` was not performed. Every register write is
+idempotent, and after the reset the registers hold their reset values. An
+access that reaches the core domain after its reset has ended is performed
+normally.
 
 Registers
 ---------
@@ -420,7 +424,13 @@ offset  name             type  reset       fields
   and are zero for source 5. A further error while ``VALID`` is 1 sets
   ``OVERFLOW``. Writing 1 to bit 0 clears ``VALID``, ``OVERFLOW`` and the
   fields.
-* ``ERR_COUNT`` counts every error, saturating at 0xFFFF.
+* ``ERR_COUNT`` counts every error, saturating at 0xFFFF. Each bad word is
+  one error, so a walk-cache way with both words bad counts two (source 3,
+  then 4, on consecutive cycles). Errors from the L2 and the walk cache in one
+  cycle on an empty log record the L2 error and set ``OVERFLOW``. A clearing
+  write in the same cycle as a new error clears the log and records the new
+  error; a write of ``ERR_COUNT`` in such a cycle leaves the count of that
+  cycle's errors.
 * ``ARRAY_SEL.MACRO``: 0 to 11 the L2 tag word of way 0 to 11, 12 to 23 the
   L2 data word of way 0 to 11, 24 to 27 the walk-cache tag word of way 0 to 3,
   28 to 31 its data word. ``INDEX`` is the set; bit 7 is ignored for the walk
@@ -428,7 +438,8 @@ offset  name             type  reset       fields
 * A write of ``ARRAY_CMD`` with ``WRITE`` set writes ``ARRAY_WDATA`` to the
   selected word; with only ``READ`` set it reads the word into
   ``ARRAY_RDATA``. The APB write completes after the macro access. The words
-  are raw, parity bit included.
+  are raw, parity bit included. A write with neither bit set completes at
+  once and accesses nothing.
 
 Memory words
 ------------
