@@ -1,0 +1,143 @@
+# PLATFORM
+
+set design_name   axbridge_tlb
+set platform_dir  $::env(FLOW_HOME)/platforms/asap7
+set results_dir   [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "build/pnr"}]
+set thread_count  [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
+
+set tech_lef      $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs     [list \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs    [list \
+  $platform_dir/lef/fakeram_256x64.lef \
+  $platform_dir/lef/fakeram7_128x64.lef]
+
+# Cell libraries come first because the first Liberty file read sets the time unit (ps).
+set slow_libs {}
+foreach vt {R L SL} {
+  foreach group {AO_*VT_SS_nldm_211120.lib.gz INVBUF_*VT_SS_nldm_220122.lib.gz
+                 OA_*VT_SS_nldm_211120.lib.gz SIMPLE_*VT_SS_nldm_211120.lib.gz
+                 SEQ_*VT_SS_nldm_220123.lib} {
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list * $vt] $group]
+  }
+}
+lappend slow_libs \
+  $platform_dir/lib/NLDM/fakeram_256x64.lib \
+  $platform_dir/lib/NLDM/fakeram7_128x64.lib
+
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4* DFFLQx4* DFFASRHQN*}
+
+# FLOORPLAN
+
+set site_name          asap7sc7p5t
+set target_utilization 0.62
+set aspect_ratio       1.2
+set core_margin_y      1.08             ;# four rows
+set core_margin_x      1.296            ;# 1.2 times the y margin keeps the die at 1.2:1
+
+# MACROS
+
+set sram_l2_master     fakeram_256x64
+set sram_wc_master     fakeram7_128x64
+set sram_l2_count      24
+set sram_wc_count      8
+set macro_halo         1.08             ;# row keep-out on every side of a macro
+set macro_spacing      0.096            ;# between stacked or back-to-back macros
+set channel_rows       14.04            ;# placeable width of each logic channel
+set east_band_rows     16.2             ;# walk sequencer and walker pins
+set min_band_rows      14.0             ;# narrower row pieces beside a macro get no tap
+
+# Macro y positions snap to 2.16 um, the common multiple of the row height (0.27)
+# and the M4 track pitch (0.048), so every macro pin lands on an M4 track.
+set macro_y_grid       2.16
+
+# PINS
+
+set pin_layers_hor     {M4 M6}
+set pin_layers_ver     {M5}
+set feedthrough_layer  M7
+set feedthrough_pitch  0.128            ;# every second M7 track
+set feedthrough_margin 2.0              ;# pin-free and strap-free space beside the bus
+set agu_span           100.0            ;# AGU pins within this middle stretch of the west edge
+set station_north      {^u_feedthrough\.station1}
+set station_south      {^u_feedthrough\.station2}
+
+# POWER GRID
+
+set rail_width         0.018
+set m5_width           0.12
+set m5_spacing         0.072
+set m5_pitch           5.4
+set m5_offset          0.3
+set m6_width           0.288
+set m6_spacing         0.096
+set m6_pitch           5.4
+set m6_offset          1.0
+set m7_width           0.544
+set m7_spacing         0.096
+set m7_pitch           10.8
+set m7_offset          1.0
+set mesh_width         1.6
+set mesh_spacing       1.0
+set mesh_pitch         10.8
+set mesh_offset        2.0
+
+# The deck wants 45 nm between V6 cuts where pdngen packs them 34 nm apart,
+# and V8 arrays at the default pitch fail the GDS wire check.
+set v6_cut_pitch       0.08
+set v8_cut_pitch       0.114
+
+# TAPS
+
+set tap_cell           TAPCELL_ASAP7_75t_R
+set tap_distance       25
+
+# SCAN
+
+set scan_chain_count   16
+set scan_chain_limit   1000
+set scan_exclude       {stage1}         ;# register name of the synchronizers' first stage
+set scan_map {
+  DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+  DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+  DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+  DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+  DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+  DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+}
+set scan_out_buffer    BUFx2_ASAP7_75t_R
+
+# PLACEMENT
+
+set place_density      0.60
+set setup_margin       0
+
+# PICTURE
+
+set image_width        1200
+
+# REPORTS
+
+# Units by instance name
+set report_units {
+  lookup_port          {^port\[\d+\]\.u_lookup_port\.}
+  l1_dtlb              {^u_l1_dtlb\.}
+  miss_queue           {^u_miss_queue\.}
+  l2_tlb               {^u_l2_tlb\.}
+  walk_sequencer       {^u_walk_sequencer\.}
+  token_sequencer      {^u_token_sequencer\.}
+  return_check         {^u_return_check\.}
+  feedthrough          {^u_feedthrough\.}
+  apb_bridge           {^u_apb_bridge\.}
+  config_regs          {^u_config_regs\.}
+  invalidation_control {^u_invalidation_control\.}
+  reset_stages         {^u_p?reset_stage\.}
+}
+set lookup_port_pattern  {^port\[%d\]\.u_lookup_port\.}
+set l1_pattern           {^u_l1_dtlb\.}
+set l2_capture_pattern   {^u_l2_tlb\.way\[\d+\]\.}
