@@ -343,9 +343,13 @@ Ordering where requests meet
   is free; software writes the arrays only while no translation is in use,
   and invalidates all entries afterwards.
 * **Token against stores.** Stores issued before the token request are
-  performed before its locked read (drain). Stores issued after it may be
-  translated while the token is in progress; their order against the token's
-  write is the data cache's.
+  performed before its locked read. A ``STORE`` or ``SS_PUSH`` accepted before
+  the token may still be waiting for its translation (it answered ``MISS``),
+  so ``dc_drain_req`` stays low until every such store has completed on
+  ``agu_cpl_``. The core places a completed store in its store buffer before
+  ``dc_drain_req`` can rise, which is the cycle after the completion at the
+  earliest. Stores issued after the token may be translated while it is in
+  progress; their order against the token's write is the data cache's.
 * **Return check.** Independent of every other port.
 
 Resets
@@ -371,7 +375,8 @@ While the core domain is in reset:
 * the feedthrough stations hold ``ctrl`` at zero and keep passing data;
 * the walker and the data cache must discard their outstanding requests and
   responses, and the data cache releases any lock. They do so before
-  ``rst_n`` is released.
+  ``rst_n`` is released. ``dc_drain_done`` may still be high after reset, so
+  the block sees it low before its first ``dc_drain_req``.
 
 After reset the block clears every L2 TLB and walk-cache entry (a sweep of
 256 cycles). Requests are accepted during the sweep. They answer ``MISS`` and
