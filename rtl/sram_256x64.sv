@@ -1,0 +1,22 @@
+// Wrapper around the 256x64 single-port SRAM macro.
+module sram_256x64 (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  // The macro is held idle during scan shift so that shifting never writes it.
+  fakeram_256x64 u_macro (
+    .rd_out  (rdata),
+    .addr_in (addr),
+    .we_in   (we),
+    .wd_in   (wdata),
+    .clk     (clk),
+    .ce_in   (ce & ~scan_en)
+  );
+
+endmodule
