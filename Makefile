@@ -3,7 +3,7 @@ TOP        := axbridge_tlb
 BUILD      := build
 PLATFORM   := $(FLOW_HOME)/platforms/asap7
 THREADS    ?= 8
-L1_ENTRIES ?= 64
+L1_ENTRIES ?= 80
 
 RTL_FILES  := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['bench']['files']))")
