@@ -26,6 +26,7 @@ module l1_dtlb #(
   input  logic             fill_a,
 
   // INVALIDATION
+  input  logic [2:0]       assist_clear,
   input  logic             inv_valid,
   input  logic             inv_all,
   input  logic [35:0]      inv_vpn
@@ -172,6 +173,20 @@ module l1_dtlb #(
     end
   end
 
+  // ASSIST REMOVAL
+  // The entry each port hit is kept for one cycle. When the response finds
+  // ASSIST (a store to a page with D clear), that entry is cleared at the end
+  // of the response cycle, so no request presented from then on finds it.
+  logic [2:0][ENTRIES-1:0] hit_entry;
+  logic [ENTRIES-1:0]      assist_entries;
+
+  always_comb begin
+    assist_entries = '0;
+    for (int p = 0; p < 3; p++) begin
+      assist_entries = assist_entries | ({ENTRIES{assist_clear[p]}} & hit_entry[p]);
+    end
+  end
+
   // VALID BITS
   // Kept on the free-running clock so that reset and invalidation reach them
   // whatever the entry clock gates do.
@@ -181,9 +196,9 @@ module l1_dtlb #(
     end else if (inv_valid & inv_all) begin
       entry_valid <= '0;
     end else if (inv_valid) begin
-      entry_valid <= entry_valid & ~inv_match & ~write_entry;
+      entry_valid <= entry_valid & ~inv_match & ~write_entry & ~assist_entries;
     end else begin
-      entry_valid <= entry_valid | write_entry;
+      entry_valid <= (entry_valid | write_entry) & ~assist_entries;
     end
   end
 
@@ -245,6 +260,10 @@ module l1_dtlb #(
       for (int k = 0; k < ENTRIES; k++) begin
         selected = selected | ({44{hit_vector[k]}} & {entry_a[k], entry_d[k], entry_ss[k], entry_w[k], entry_ppn[k]});
       end
+    end
+
+    always_ff @(posedge clk) begin
+      hit_entry[p] <= hit_vector | ({ENTRIES{bypass}} & write_entry);
     end
 
     assign search_hit[p] = bypass | (|hit_vector);

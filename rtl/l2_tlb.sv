@@ -71,9 +71,7 @@ module l2_tlb (
   localparam logic [3:0] SOURCE_TAG_PARITY  = 4'd1;
   localparam logic [3:0] SOURCE_DATA_PARITY = 4'd2;
 
-  // ---------------------------------------------------------------------
   // SWEEP AND ONE-PAGE INVALIDATION
-  // ---------------------------------------------------------------------
   // The invalidation is registered here and takes the macro port in the next
   // cycle. A lookup issued in the cycle of its arrival is marked no-fill by
   // the miss queue; lookups are held from the next cycle on.
@@ -153,9 +151,7 @@ module l2_tlb (
   logic [7:0]      scrub_request_set;
   logic [WAYS-1:0] scrub_request_ways;
 
-  // ---------------------------------------------------------------------
   // MACRO PORT ARBITER
-  // ---------------------------------------------------------------------
   // Order: sweep, one-page invalidation, scrub, fill, array access, lookup.
   logic hold_lookups;
   logic use_sweep;
@@ -282,9 +278,7 @@ module l2_tlb (
     end
   end
 
-  // ---------------------------------------------------------------------
   // PIPELINE CONTROL
-  // ---------------------------------------------------------------------
   logic [2:0]  access_op;        // macro inputs registered
   logic [35:0] access_vpn;
   logic [2:0]  access_index;
@@ -320,9 +314,7 @@ module l2_tlb (
     capture_index <= read_index;
   end
 
-  // ---------------------------------------------------------------------
   // WAYS
-  // ---------------------------------------------------------------------
   logic [WAYS-1:0]       way_hit;
   logic [WAYS-1:0][45:0] way_data;
   logic [WAYS-1:0]       way_free;
@@ -398,8 +390,9 @@ module l2_tlb (
     logic        is_lookup;
     logic        is_page;
 
+    // A data word is checked only behind a valid tag word with good parity
     assign tag_error = ~^tag_rdata;
-    assign data_error = ~^data_rdata;
+    assign data_error = ~^data_rdata & tag_rdata[28] & ~tag_error;
     assign tag_valid = tag_rdata[28];
     assign tag_size = tag_rdata[30:29];
     assign equal_high = tag_rdata[27:10] == read_vpn[35:18];
@@ -441,9 +434,7 @@ module l2_tlb (
 
   assign page_hit_ways = way_page_hit;
 
-  // ---------------------------------------------------------------------
   // WAY SELECT
-  // ---------------------------------------------------------------------
   logic [45:0] merged_data;
   logic        capture_lookup;
   logic [3:0]  first_free;

@@ -142,9 +142,7 @@ module miss_queue (
 
   assign walk_done = walk_resp_valid & walk_busy;
 
-  // ---------------------------------------------------------------------
   // ALLOCATION
-  // ---------------------------------------------------------------------
   logic [2:0]       is_token;
   logic [2:0]       token_first;
   logic [2:0]       token_ok;
@@ -286,9 +284,7 @@ module miss_queue (
 
   assign new_leader = grant_entry & ~follow_entry & ~follow_port;
 
-  // ---------------------------------------------------------------------
   // AGE ORDER
-  // ---------------------------------------------------------------------
   logic [ENTRIES-1:0]      allocate;
   logic [ENTRIES-1:0][1:0] allocate_port;
 
@@ -341,9 +337,7 @@ module miss_queue (
     end
   end
 
-  // ---------------------------------------------------------------------
   // L2 LOOKUP ISSUE
-  // ---------------------------------------------------------------------
   logic [ENTRIES-1:0] waiting_lookup;
   logic [ENTRIES-1:0] oldest_lookup;
   logic               queued_lookup;
@@ -384,9 +378,7 @@ module miss_queue (
     end
   end
 
-  // ---------------------------------------------------------------------
   // WALK ISSUE
-  // ---------------------------------------------------------------------
   logic [ENTRIES-1:0] waiting_walk;
   logic [ENTRIES-1:0] oldest_walk;
   logic               walk_issue;
@@ -425,9 +417,7 @@ module miss_queue (
     end
   end
 
-  // ---------------------------------------------------------------------
   // WALK RESULT REGISTER
-  // ---------------------------------------------------------------------
   // The walk result is registered before it reaches the entries. It stays
   // until both fills are done, or an invalidation drops them.
   logic [35:0] result_vpn;
@@ -440,18 +430,28 @@ module miss_queue (
   logic [3:0]  result_fault;
   logic [3:0]  result_way;
   logic        walk_fillable;
+  logic        result_fillable;
+  logic        walk_assist;
   logic        l1_from_l2;
   logic        l1_from_walk;
 
   assign walk_fillable = (walk_resp_fault == FAULT_NONE) & walk_resp_a & ~entry_no_fill[walk_index] & ~inv_valid;
 
+  // The fills are decided when the result reaches the waiters, and none is
+  // made when any waiter gets ASSIST from it.
+  always_ff @(posedge clk) begin
+    if (walk_done) begin
+      result_fillable <= walk_fillable;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       result_l1_pending <= 1'b0;
       result_l2_pending <= 1'b0;
-    end else if (walk_done) begin
-      result_l1_pending <= walk_fillable;
-      result_l2_pending <= walk_fillable & ctrl_l2_en;
+    end else if (walk_fresh) begin
+      result_l1_pending <= result_fillable & ~walk_assist & ~entry_no_fill[walk_index] & ~inv_valid;
+      result_l2_pending <= result_fillable & ~walk_assist & ~entry_no_fill[walk_index] & ~inv_valid & ctrl_l2_en;
     end else if (inv_valid) begin
       result_l1_pending <= 1'b0;
       result_l2_pending <= 1'b0;
@@ -520,16 +520,15 @@ module miss_queue (
     end
   end
 
-  // ---------------------------------------------------------------------
   // RESULT ARRIVAL
-  // ---------------------------------------------------------------------
   // Each waiter checks the result against its own access type as the result
   // arrives, and keeps only the fault and the address it will complete with.
   logic [ENTRIES-1:0]       l2_arrive;
   logic [ENTRIES-1:0]       walk_arrive;
   logic [ENTRIES-1:0][3:0]  arrive_fault;
   logic [ENTRIES-1:0][39:0] arrive_ppn;
-  logic [ENTRIES-1:0]       arrive_assist;
+  logic [ENTRIES-1:0]       arrive_assist;    // ASSIST from an L2 hit
+  logic [ENTRIES-1:0]       walk_assist_entry;
 
   for (genvar j = 0; j < ENTRIES; j++) begin : arrive
     logic       from_walk;
@@ -562,12 +561,13 @@ module miss_queue (
     );
 
     assign arrive_ppn[j] = (arrive_fault[j] == FAULT_NONE) ? (from_walk ? result_ppn : l2_result_ppn) : 40'd0;
-    assign arrive_assist[j] = (arrive_fault[j] == FAULT_ASSIST) & a;
+    assign arrive_assist[j] = (arrive_fault[j] == FAULT_ASSIST) & a & ~from_walk;
+    assign walk_assist_entry[j] = walk_arrive[j] & (arrive_fault[j] == FAULT_ASSIST);
   end
 
-  // ---------------------------------------------------------------------
+  assign walk_assist = |walk_assist_entry;
+
   // COMPLETION ARBITER
-  // ---------------------------------------------------------------------
   // The leader of an L2 hit takes part in the arbitration in the cycle the
   // result arrives, which keeps an uncontended L2 hit at seven cycles. Its
   // followers are younger and take their turn from the next cycle.
@@ -711,9 +711,7 @@ module miss_queue (
     token_xlate_fault <= complete_fault;
   end
 
-  // ---------------------------------------------------------------------
   // TOKEN START
-  // ---------------------------------------------------------------------
   logic [1:0] token_port;
   logic       token_accept;
 
@@ -752,9 +750,7 @@ module miss_queue (
 
   assign token_older_stores = |older_store;
 
-  // ---------------------------------------------------------------------
   // ENTRY UPDATE
-  // ---------------------------------------------------------------------
   logic [ENTRIES-1:0] lookup_issued;
   logic [ENTRIES-1:0] walk_issued;
 
