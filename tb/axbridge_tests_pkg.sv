@@ -1701,6 +1701,17 @@ package axbridge_tests_pkg;
       traffic(300, 70, 0);
       wait_quiet();
 
+      // core reset in each cycle of an L2 lookup; nothing from it may come out after
+      for (int offset = 1; offset <= 8; offset++) begin
+        logic [47:0] page;
+        page = fresh_page();
+        void'(enqueue(offset % 3, page + 48'h20, TYPE_LOAD));
+        run(offset);
+        core_reset(3);
+        run(4);
+        expect_single((offset + 1) % 3, page + 48'h28, TYPE_LOAD, FAULT_NONE, "page whose lookup a reset cut");
+      end
+
       // APB reset alone, in traffic, with an access in its first cycle after
       apb_write(REG_ARRAY_SEL, 32'h0000_1F05);
       apb_write(REG_ARRAY_WDATA_LO, 32'hA5A5_5A5A);
@@ -2201,6 +2212,30 @@ package axbridge_tests_pkg;
         expect_outcome(store, FAULT_NONE, paddr_of(store_page + 48'h18), "store ahead of a token");
         expect_outcome(first, FAULT_NONE, paddr_of(vaddr), "token behind a walking store");
         if (last_drain_rise <= requests[ticket_id(store)].completed) fail("drain started before the older store completed");
+      end
+
+      // the drain also waits for an older SS_PUSH, and for five older stores at once
+      for (int variant = 0; variant < 2; variant++) begin
+        logic [47:0] shadow_store;
+        int stores[$];
+        walker.latency_min = 12;
+        walker.latency_max = 12;
+        vaddr = shadow + 48'(16'h9C0 + variant * 8);
+        prepare_token(vaddr, TYPE_TOKEN_SET, 1'b1);
+        if (variant == 0) begin
+          shadow_store = lone_page(1'b0, 1'b1, 1'b1);
+          stores.push_back(enqueue(2, shadow_store + 48'h8, TYPE_SS_PUSH));
+        end else begin
+          for (int i = 0; i < 5; i++) stores.push_back(enqueue(i % 3, lone_page() + 48'(i * 8), TYPE_STORE, i / 3));
+        end
+        first = enqueue(1, vaddr, TYPE_TOKEN_SET, 2);
+        wait_quiet();
+        walker.latency_min = 1;
+        walker.latency_max = 4;
+        expect_outcome(first, FAULT_NONE, paddr_of(vaddr), "token behind older stores");
+        foreach (stores[i]) begin
+          if (last_drain_rise <= requests[ticket_id(stores[i])].completed) fail("drain started before an older store completed");
+        end
       end
 
       // protocol case: dc_drain_done still high after a core reset

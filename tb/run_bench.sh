@@ -1,6 +1,4 @@
 #!/bin/sh
-# Builds the testbench with Verilator and runs it once per run line.
-# Usage: tb/run_bench.sh [run ...]   e.g. tb/run_bench.sh "+test=dr3" "+test=random +seed=5"
 set -e
 cd "$(dirname "$0")/.."
 
