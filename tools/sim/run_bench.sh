@@ -1,6 +1,4 @@
 #!/bin/sh
-# Runs the testbench in Poppy, four-state, once per run line.
-# Usage: tools/sim/run_bench.sh [run ...]   e.g. tools/sim/run_bench.sh "+test=dr3" "+test=random +seed=5"
 set -e
 cd "$(dirname "$0")/../.."
 
