@@ -12,7 +12,7 @@ SYNTH_DIR  := $(BUILD)/synth
 PNR_DIR    := $(BUILD)/pnr
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: all lint bench synth floorplan place cts route eco gds views signoff model ci clean
+.PHONY: all lint bench synth floorplan place cts route eco gds views signoff model ci clean readme-picture
 
 all: place
 
@@ -27,6 +27,22 @@ model:
 
 # Tool-specific recipes: synthesis, layout, simulation and equivalence
 include tools/tools.mk
+
+# README PICTURE
+# A reduced copy of the placed layout's picture, committed for the README.
+readme-picture: $(PNR_DIR)/place.png
+	convert $< -resize 640x -colors 32 doc/images/layout.png
+
+# CONTINUOUS INTEGRATION
+# Function first, then the full-size flow through placement and the checks
+# that can judge a placed database.
+CI_OUT := $(BUILD)/signoff
+
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI_OUT)/ci_function
+	$(MAKE) place check-floorplan picture
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/3_place.def -j $(THREADS) --out $(CI_OUT)/ci_early
+	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid -D layout=$(PNR_DIR)/3_place -j $(THREADS) --out $(CI_OUT)/ci_placed
 
 clean:
 	rm -rf $(BUILD)/*

@@ -21,4 +21,8 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set image_width $::env(IMAGE_WIDTH)
+}
+
 save_image -width $image_width -display_option {{Misc/Instances/Names} false} $::env(IMAGE)

@@ -31,6 +31,9 @@ repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Scan-out buffers and repair buffers came after the grid was connected.
+global_connect
 puts "check_placement: no faults"
 
 # REPORTS

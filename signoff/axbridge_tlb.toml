@@ -2,10 +2,13 @@ include = "signoff/axbridge_tlb.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/pnr/6_final"
+
 [files]
 synth = "build/synth/axbridge_tlb.v"
-def = "build/pnr/6_final.def"
-gds = "build/pnr/6_final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 # MODES
 
