@@ -12,4 +12,5 @@ run    commit      stage reached     WNS (ps)   TNS (ps)   hold (ps)   overflow 
 T1     (working)   synthesis         0          0          --          --        --     --          `trial_synthesis.rst`
 T2     (working)   placement         0          0          --          --        --     8,582       `trial_layout.rst`
 T3     (working)   detailed route    0          0          +8.8 (FF)   716 (GR)  0      11,073      `trial_layout.rst`
+I1     6ea8005     placement         0          0          --          --        --     11,673      `i1_placement.rst`
 =====  ==========  ================  =========  =========  ==========  ========  =====  ==========  ===========================

@@ -16,22 +16,22 @@ by `make readme-picture`.
 
 ## Targets and results
 
-Figures come from commit `3361569` unless the row says otherwise. Run names
+Figures come from commit `6ea8005` (CI run I1 on a clean checkout) unless the row says otherwise. Run names
 are those of [runs/README.rst](runs/README.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV, 25 ps uncertainty | 833.33 ps, WNS >= 0 | placed WNS 0 ps, worst +44.6 ps (ideal clock, placement parasitics) | I1 placement |
-| lookup cycle (DR-7), per port | one cycle | +62.8, +45.3, +61.9 ps placed | I1 placement |
-| L2 convergence (DR-10) | one cycle | +137.4 ps placed | I1 placement |
+| core clock, setup at SS with 5% OCV, 25 ps uncertainty | 833.33 ps, WNS >= 0 | placed WNS 0 ps, worst +58.1 ps (ideal clock, placement parasitics) | I1 placement |
+| lookup cycle (DR-7), per port | one cycle | +76.8, +74.0, +65.1 ps placed | I1 placement |
+| L2 convergence (DR-10) | one cycle | +179.3 ps placed | I1 placement |
 | hold at FF, 10 ps uncertainty | >= 0 | not measured on this netlist (trial at 64 entries: +8.8 ps routed) | T3 |
 | L1 hit latency | 2 cycles pin to pin | 2 | bench, `+test=latency` |
 | L1 miss, uncontended L2 hit | at most 7 cycles after the hit response | 5 (t+7) | bench, `+test=latency` |
 | feedthrough | exactly 2 cycles | 2 | bench, `+test=latency` |
 | hit throughput | 3.0 translations per cycle | 3.0 | bench, `+test=workload` |
-| SLVT share | at most 28% of cells | 8.9% synthesized, 12.2% placed | I1 |
-| outline | rectangle 1.2:1, 62% at floorplan | 236.8 x 197.4 um (1.200:1), 61.9% | I1 floorplan |
-| cells | about 80,000 (estimate); `L1_ENTRIES` 24 to 80 | 67,170 synthesized, 77,241 placed at `L1_ENTRIES` = 80 | I1 |
+| SLVT share | at most 28% of cells | 6.0% synthesized, 13.6% placed | I1 |
+| outline | rectangle 1.2:1, 62% at floorplan | die 242.0 x 201.7 um (1.200:1), 62.0% | I1 floorplan |
+| cells | about 80,000 (estimate); `L1_ENTRIES` 24 to 80 | 67,622 synthesized, 78,008 placed at `L1_ENTRIES` = 80 | I1 |
 | macros | 24 of 256x64, 8 of 128x64 | 32 | I1 |
 | port budgets, reset budgets | specification's | sign-off `--early` on the placed DEF | I1 |
 | static IR drop | 3% per rail | not yet measured | |
