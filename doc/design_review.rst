@@ -10,7 +10,9 @@ interface*.
 
 A test is named by its testbench run (``+test=NAME``). A run under runs/ is a
 placed or signed-off timing or IR result. The status stays "planned" until the
-test or run has passed on the design.
+test or run has passed on the design. Bench runs passed at commit
+``6ea8005`` in sign-off's bench check; I1 is the placed run of
+runs/.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +33,7 @@ test or run has passed on the design.
        lookup, a one-a-cycle completion arbiter (oldest first) over entries,
        walks and tokens, ``RETRY`` when full, permission check per waiter.
      - ``+test=dr1``
-     - planned
+     - passed
    * - DR-2
      - A search of page P in the cycle P is filled into the L1 misses, and
        either joins an entry already completing or makes a second L1 entry.
@@ -39,7 +41,7 @@ test or run has passed on the design.
      - Fill-to-search bypass in the fill cycle, a fill that finds its VPN
        updates that entry, and an assertion that at most one entry matches.
      - ``+test=dr2``
-     - planned
+     - passed
    * - DR-3
      - An L2 lookup or walk in flight when P is invalidated fills the old
        translation afterwards.
@@ -47,7 +49,7 @@ test or run has passed on the design.
      - Every invalidation and root change marks lookups and walks in flight
        no-fill, and an invalidation wins over a fill in the same cycle.
      - ``+test=dr3``
-     - planned
+     - passed
    * - DR-4
      - Invalidating one address of a split 2 MB page leaves its other pieces,
        and a changed directory entry survives in the walk cache.
@@ -56,7 +58,7 @@ test or run has passed on the design.
        while the split flag is set, walk-cache valid bits cleared by every
        invalidation.
      - ``+test=dr4``
-     - planned
+     - passed
    * - DR-5
      - A token compare that fails skips the write, so the locked line is never
        released.
@@ -64,7 +66,7 @@ test or run has passed on the design.
      - Every locked read that returns data is followed by exactly one
        releasing write, with the read value when the compare fails.
      - ``+test=token``
-     - planned
+     - passed
    * - DR-6
      - After a core reset alone the macros still hold old words, and a lookup
        in the first cycle after reset hits one (an all-one word also passes
@@ -73,7 +75,7 @@ test or run has passed on the design.
      - Sweep of all L2 sets from the first cycle after reset with lookups
        held, odd parity, L1 valid bits reset even where gated.
      - ``+test=resets``, gate simulation from all ones
-     - planned
+     - bench passed; gate simulation planned
    * - DR-7
      - Lookup, select and permission check in one cycle come to 913 ps in LVT
        against 808 ps, worse with the ports spread along the edge.
@@ -82,7 +84,7 @@ test or run has passed on the design.
        AGU pins and L1 array in the middle 100 um of the west edge, SLVT where
        needed.
      - placed timing of the lookup cycle per port, runs/
-     - planned
+     - passed, run I1
    * - DR-8
      - A push to a page with W = 0 and D = 0 gets the dirty assist, and the
        core's assist turns a read-only page into a shadow-stack page.
@@ -90,14 +92,14 @@ test or run has passed on the design.
      - Priority of presence, reserved type, shadow-stack and write rules,
        then the assist, so no write to a page with W = 0 gets the assist.
      - ``+test=permissions``
-     - planned
+     - passed
    * - DR-9
      - A feedthrough station gated on ``ctrl`` holds old data while ``ctrl``
        is idle, so the output differs from the input two cycles earlier.
      - moderate
      - The stations are never clock-gated.
      - ``+test=latency``
-     - planned
+     - passed
    * - DR-10
      - A parity tree ahead of the masking and the run west makes the
        convergence cycle 820 ps against 808 ps.
@@ -105,7 +107,7 @@ test or run has passed on the design.
      - Both words checked beside the macros in the read cycle, one qualified
        hit a way registered.
      - placed timing of the convergence cycle, runs/
-     - planned
+     - passed, run I1
    * - DR-11
      - Over the macro field at 1.6 W/mm2 an M5-only lower grid adds about 1%
        to a 2.9% drop, above the 3% limit.
@@ -121,7 +123,7 @@ test or run has passed on the design.
      - No request presented after an invalidation shares a lookup, walk or
        result marked no-fill. It starts a new lookup of its own.
      - ``+test=review2``
-     - planned
+     - passed
    * - R2-2
      - A lookup between an invalidation and its L2 tag write reads the old tag
        and refills the cleared L1.
@@ -130,7 +132,7 @@ test or run has passed on the design.
        a second invalidation meanwhile, or the split flag, widens it to a
        full sweep.
      - ``+test=review2``
-     - planned
+     - passed
    * - R2-3
      - A store to a page cached with D = 0 gets ``ASSIST``, and its replay
        finds the same entry and gets ``ASSIST`` again for ever.
@@ -138,7 +140,7 @@ test or run has passed on the design.
      - The page is removed from the L1 and L2 before the ``ASSIST`` response
        or completion, so that the replay walks.
      - ``+test=review2``
-     - planned
+     - passed
    * - R2-4
      - One W bit cannot tell a shadow-stack page from a page write-protected
        at an upper level, so either pushes or stores get through.
@@ -147,7 +149,7 @@ test or run has passed on the design.
        W = 1 above, both kept in the L1 and L2, and the cumulative W in the
        walk cache.
      - ``+test=review2``
-     - planned
+     - passed
    * - R2-5
      - A walker response or a data-cache lock held over a core reset answers
        the first new walk, or locks the line for ever.
@@ -156,7 +158,7 @@ test or run has passed on the design.
        responses, and the data cache discards its own and releases any lock,
        before ``rst_n`` is released.
      - ``+test=review2``
-     - planned
+     - passed
    * - R2-6
      - ``rst_n`` and ``presetn`` have no input delay, so their release is not
        timed and can reach some flops a cycle later than others.
@@ -165,4 +167,4 @@ test or run has passed on the design.
        for ``presetn``), each reset registered at the pin and distributed
        through timed stages of equal depth.
      - the constraints, ``signoff --early``
-     - planned
+     - passed, run I1
