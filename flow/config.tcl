@@ -141,3 +141,62 @@ set report_units {
 set lookup_port_pattern  {^port\[%d\]\.u_lookup_port\.}
 set l1_pattern           {^u_l1_dtlb\.}
 set l2_capture_pattern   {^u_l2_tlb\.way\[\d+\]\.}
+
+# CORNERS
+
+# Hold is repaired at the fast corner from the clock tree on. The SRAMs have a
+# typical view only, so the same macro views serve every corner.
+proc corner_libs {corner} {
+  global platform_dir
+  set libs {}
+  foreach vt {R L SL} {
+    foreach group [list AO_*VT_${corner}_nldm_211120.lib.gz INVBUF_*VT_${corner}_nldm_220122.lib.gz \
+                        OA_*VT_${corner}_nldm_211120.lib.gz SIMPLE_*VT_${corner}_nldm_211120.lib.gz \
+                        SEQ_*VT_${corner}_nldm_220123.lib] {
+      lappend libs $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list * $vt] $group]
+    }
+  }
+  return [concat $libs [lrange $::slow_libs end-1 end]]
+}
+set fast_libs    [corner_libs FF]
+set typical_libs [corner_libs TT]
+
+# CLOCK TREE
+
+set clock_buffers      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer  BUFx16f_ASAP7_75t_SL
+set clock_cluster_size 24
+set clock_slew_limit   70               ;# ps on every clock pin at the slow corner
+set macro_clock_pin    clk
+set macro_clock_buffer BUFx6f_ASAP7_75t_SL
+set macro_clock_lead   60               ;# ps at the slow corner, from the tap to the register leaf
+set small_clock_limit  10               ;# registers; a clock this small is buffered by hand
+set small_clock_buffer BUFx4_ASAP7_75t_SL
+set hold_margin        10               ;# ps, for the change from estimates to extracted wires
+
+# ROUTING
+
+# M1 holds the cell pins and rails, so signal wiring starts on M2. M8 and M9
+# carry the supply mesh alone.
+set signal_layers         M2-M7
+set clock_layers          M4-M7
+set layer_adjustment      0.25
+set congestion_iterations 100
+set route_setup_limit     25            ;# ps; further behind at global route stops the stage
+
+# The platform gives M8 and M9 no resistance, which stops extraction and the
+# drop analysis. These are the extraction rules' values.
+set m8_resistance         8.4e-3
+set m9_resistance         8.9e-3
+
+# ECO
+
+set eco_setup_margin      0             ;# ps, on extracted wires
+set eco_hold_margin       3             ;# ps, on extracted wires
+
+# FINISH
+
+# Each threshold flavor has its own implant, so each needs fillers of its own.
+set fill_cells     {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set physical_cells [concat $tap_cell $fill_cells]

@@ -1,0 +1,239 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/setup.tcl
+
+# CORNERS
+
+foreach lib [lrange $fast_libs 0 end-2] {
+  read_liberty $lib
+}
+define_scene slow -liberty $slow_libs
+define_scene fast -liberty $fast_libs
+
+# PORT BUFFERS
+
+buffer_ports
+
+# MACRO CLOCK PINS OFF
+
+# The tree builder would give the SRAMs a tree of their own that arrives well
+# ahead of the registers, and every macro input would then need hold buffers.
+# Their clock pins leave the net now and join the register tree afterwards.
+set macro_clock_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm $macro_clock_pin]
+    lappend macro_clock_nets $pin [$pin getNet]
+    $pin disconnect
+  }
+}
+
+# CLOCK TREE
+
+# The tree's own slew aim covers the register clock pins only. This limit
+# also holds the clock gates' pins to about 55 ps at the typical corner.
+set_max_transition $clock_slew_limit -clock_path [all_clocks]
+estimate_parasitics -placement
+set tree_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_size $clock_cluster_size {*}$tree_args
+
+# MACRO CLOCK PINS ON
+
+proc is_buffer {master} {
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    switch [$mterm getIoType] {
+      INPUT  { incr inputs }
+      OUTPUT { incr outputs }
+    }
+  }
+  return [expr {$inputs == 1 && $outputs == 1 && ![$master isSequential]
+                && [string match BUF* [$master getName]]}]
+}
+
+# Nets of the ungated tree below a root, with the place of each driver, for
+# those that reach flop clock pins. Clock gates are left out, since their
+# branches start early.
+proc leaf_nets {root} {
+  set leaves {}
+  set queue [list $root]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[is_buffer $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      } elseif {[$master isSequential] && ![$master isBlock] && [$inst findITerm D] ne "NULL"} {
+        incr registers
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$registers > 0 && $driver ne "NULL"} {
+      lassign [$driver getAvgXY] found x y
+      lappend leaves [list $net $x $y]
+    }
+  }
+  return $leaves
+}
+
+proc driver_arrival {net} {
+  set driver [$net getFirstOutput]
+  set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  return [get_property $pin arrival_max_rise]
+}
+
+# The first net up the tree from a leaf whose edge comes at least lead ps
+# before the leaf's own, short of the root.
+proc upstream_net {net lead} {
+  set leaf_time [driver_arrival $net]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [[$driver getInst] getMaster]]} {
+      return $net
+    }
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    if {[llength [$input getBTerms]] > 0} {
+      return $net
+    }
+    set net $input
+    if {$leaf_time - [driver_arrival $net] >= $lead} {
+      return $net
+    }
+  }
+}
+
+# Each macro gets a buffer of its own, fed from the tree some way above the
+# nearest register leaf. Its 25 fF clock pin would otherwise slow that leaf,
+# and the earlier edge takes most of the 50 ps macro hold off the data paths.
+# Paths into the macros have over 300 ps of setup slack to give.
+estimate_parasitics -placement
+set leaves_by_root {}
+foreach {pin root} $macro_clock_nets {
+  if {![dict exists $leaves_by_root $root]} {
+    dict set leaves_by_root $root [leaf_nets $root]
+  }
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e12
+  foreach leaf [dict get $leaves_by_root $root] {
+    lassign $leaf net x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of [$root getName] for [[$pin getInst] getName]"
+  }
+  set feed [upstream_net $best $macro_clock_lead]
+  $pin connect $feed
+  set macro [[$pin getInst] getName]
+  set box [[$pin getInst] getBBox]
+  set side [expr {[[$pin getInst] getOrient] eq "MY" ? [$box xMax] + $macro_halo * $dbu : [$box xMin] - $macro_halo * $dbu}]
+  insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins $macro/$macro_clock_pin] \
+    -buffer_name clkbuf_macro -net_name clknet_macro \
+    -location [list [expr {$side / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+  puts [format "macro clock: %s from %s, %.1f um from the nearest leaf, %.1f ps ahead of it" \
+    $macro [$feed getName] [expr {$best_distance / double($dbu)}] \
+    [expr {[driver_arrival $best] - [driver_arrival $feed]}]]
+}
+puts "macro clock: [expr {[llength $macro_clock_nets] / 2}] pins on the register tree"
+
+# SMALL CLOCKS
+
+# A clock of a few registers can be left with no tree at all. Such a net gets
+# one buffer, so that it is a built tree.
+foreach clock [all_clocks] {
+  foreach source [get_ports -quiet [get_property $clock sources]] {
+    set net [[$block findBTerm [get_full_name $source]] getNet]
+    set sinks [llength [$net getITerms]]
+    if {$sinks > 0 && $sinks <= $small_clock_limit} {
+      set driven 1
+      foreach iterm [$net getITerms] {
+        if {[is_buffer [[$iterm getInst] getMaster]]} {
+          set driven 0
+        }
+      }
+      if {$driven} {
+        insert_buffer -net [$net getName] -buffer_cell $small_clock_buffer -buffer_name [$net getName]_root
+        puts "small clock: [get_name $clock] buffered at its port"
+      }
+    }
+  }
+}
+
+# PORT BUDGETS ON THE TREE
+
+# The reference register of each port budget is chosen from the arrivals at
+# hand, so the constraints are read after the parasitics, here and later.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# REPAIR
+
+# The functional constraints hold scan_en by case analysis, which hides its
+# buffer tree from repair. The holds on inputs are lifted while the slew and
+# load limits are repaired, and the constraints are read again after.
+foreach port [all_inputs] {
+  if {[sta::pin_case_logic_value [sta::get_port_pin $port]] ne "X"} {
+    unset_case_analysis $port
+  }
+}
+repair_design
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+if {[info exists ::env(PRE_REPAIR_TIMING_TCL)]} {
+  source $::env(PRE_REPAIR_TIMING_TCL)
+}
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# DETAILED PLACEMENT
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+puts "check_placement: no faults"
+
+# REPORTS
+
+estimate_parasitics -placement
+report_clock_latency -digits 1
+report_clock_skew -digits 1
+source $flow_dir/report.tcl
+
+# FIGURES
+
+set slow_scene [lindex [get_scenes slow] 0]
+set fast_scene [lindex [get_scenes fast] 0]
+puts [format "figure 4_cts setup_ws_ps %.1f" [expr {1e12 * [sta::worst_slack_scene $slow_scene max]}]]
+puts [format "figure 4_cts setup_tns_ps %.1f" [expr {1e12 * [sta::total_negative_slack_scene_cmd $slow_scene max]}]]
+puts [format "figure 4_cts hold_ws_ps %.1f" [expr {1e12 * [sta::worst_slack_scene $fast_scene min]}]]
+puts [format "figure 4_cts hold_tns_ps %.1f" [expr {1e12 * [sta::total_negative_slack_scene_cmd $fast_scene min]}]]
+puts [format "figure 4_cts cells %d" $cell_count]
+puts [format "figure 4_cts cell_area_um2 %.1f" $cell_area]
+
+# OUTPUT
+
+write_db  $results_dir/4_cts.odb
+write_def $results_dir/4_cts.def
