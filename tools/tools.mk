@@ -1,3 +1,5 @@
 -include tools/synth.mk
 -include tools/pnr.mk
 -include tools/sim.mk
+-include tools/route.mk
+-include tools/eq.mk
