@@ -89,6 +89,10 @@ set mesh_offset        2.0
 set v6_cut_pitch       0.08
 set v8_cut_pitch       0.114
 
+# A full-height via stack from M5 to the 1.6 um M8 straps leaves M6 pads 1.57 um
+# tall, and the deck allows 0.64 um (M6.W.2). Six rows keep them near 0.5 um.
+set stack_max_rows     6
+
 # TAPS
 
 set tap_cell           TAPCELL_ASAP7_75t_R
@@ -173,6 +177,10 @@ set macro_clock_lead   60               ;# ps at the slow corner, from the tap t
 set small_clock_limit  10               ;# registers; a clock this small is buffered by hand
 set small_clock_buffer BUFx4_ASAP7_75t_SL
 set hold_margin        10               ;# ps, for the change from estimates to extracted wires
+
+# Placement estimates read up to 120 ps better than global routes on the long
+# nets from the L2 macros' outputs, so repair after the tree keeps a margin.
+set tree_setup_margin  30               ;# ps
 
 # ROUTING
 

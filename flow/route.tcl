@@ -32,8 +32,18 @@ repair_design
 if {[info exists ::env(PRE_REPAIR_TIMING_TCL)]} {
   source $::env(PRE_REPAIR_TIMING_TCL)
 }
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $tree_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_iterations $congestion_iterations
+
+# SECOND REPAIR ROUND
+# Hold buffers and the rerouted nets can take setup slack back, so setup is
+# repaired once more on the new global routes.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $tree_setup_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_iterations $congestion_iterations
@@ -58,6 +68,8 @@ if {[file exists $results_dir/5_route_congestion.rpt]} {
   close $handle
 }
 puts "figure 5_grt overflow $overflow"
+
+report_checks -path_delay max -group_path_count 3 -digits 1 -fields {fanout cap}
 
 # Timing far from met at this point would only grow worse in detailed
 # routing, so the stage stops here.
