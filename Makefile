@@ -12,7 +12,7 @@ SYNTH_DIR  := $(BUILD)/synth
 PNR_DIR    := $(BUILD)/pnr
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: all lint bench synth floorplan place cts route eco gds views signoff model ci clean readme-picture
+.PHONY: all lint bench synth floorplan place cts route eco gds views signoff model ci clean readme-picture power-sources
 
 all: place
 
@@ -29,20 +29,38 @@ model:
 include tools/tools.mk
 
 # README PICTURE
-# A reduced copy of the placed layout's picture, committed for the README.
-readme-picture: $(PNR_DIR)/place.png
-	convert $< -resize 640x -colors 32 doc/images/layout.png
+# A reduced copy of the routed layout's picture, committed for the README.
+$(PNR_DIR)/final.png: $(PNR_DIR)/6_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen INPUT_DEF=$< IMAGE=$@ \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(PNR_DIR)/picture_final.log 2>&1
+
+readme-picture: $(PNR_DIR)/final.png
+	convert $< -resize 640x -colors 48 doc/images/layout.png
+
+# SUPPLY FEED POINTS
+# Sign-off feeds each rail at its 50 um bump grid, on the M9 straps under each pad.
+power-sources: $(PNR_DIR)/6_final.def
+	python3 scripts/bump_sources.py $< signoff/power_sources.toml
 
 # CONTINUOUS INTEGRATION
-# Function first, then the full-size flow through placement and the checks
-# that can judge a placed database.
+# Function first, then the full-size flow through detailed routing, the checks
+# of the placed and routed databases, and equivalence of the final netlist.
 CI_OUT := $(BUILD)/signoff
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI_OUT)/ci_function
-	$(MAKE) place check-floorplan picture
+	$(MAKE) finish check-floorplan picture
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/3_place.def -j $(THREADS) --out $(CI_OUT)/ci_early
-	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid -D layout=$(PNR_DIR)/3_place -j $(THREADS) --out $(CI_OUT)/ci_placed
+	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,slack -j $(THREADS) --out $(CI_OUT)/ci_layout
+	$(MAKE) eqcheck
+
+# SIGN-OFF
+# Every stage from a clean checkout to GDS and views, then the whole sign-off
+# run and the project's own checks.
+signoff: gds views
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(CI_OUT)/$(TOP)
+	$(MAKE) check-floorplan check-clock eqcheck
+	tclsh scripts/slvt_share.tcl $(PNR_DIR)/6_final.v
 
 clean:
 	rm -rf $(BUILD)/*

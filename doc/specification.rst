@@ -47,8 +47,11 @@ wrappers               ``sram_256x64`` (fakeram_256x64), ``sram_128x64``
                        ``sync_bit``
 =====================  ======================================================
 
-``L1_ENTRIES`` is planned at 64 and may be set from 24 to 80 after the first
-synthesis. The other sizes are fixed.
+``L1_ENTRIES`` was planned at 64, and the first synthesis set it to 80 (see
+"Outline and bands" below). The other sizes are fixed.
+
+The RTL is frozen at commit ``d63b059``. A later RTL change needs a reason
+from a report, a review or a failing test, written in its commit message.
 
 Pipeline
 --------
@@ -445,24 +448,24 @@ core at 62%                                46,198 um2
 =========================================  ===================================
 
 Each further 10,000 cells adds about 1,800 um2 of core and 4.5 um of width.
-The measured counts replace the estimate here:
+The first synthesis measured the counts below (runs/, trial synthesis and
+run I1). Each L1 entry adds about 570 cells, so the planned 80,000 would
+need about 103 entries, which lies outside the range of 24 to 80. We chose
+``L1_ENTRIES`` = 80, the allowed value nearest the estimate, and the core
+grew to 242.0 x 201.7 um at 62%.
 
 =================================  =====================  =====================
-first synthesis                    ``L1_ENTRIES`` = 64    chosen value
+synthesis                          ``L1_ENTRIES`` = 64    ``L1_ENTRIES`` = 80
 =================================  =====================  =====================
-``L1_ENTRIES``                     64                     (not yet chosen)
-cells                              (not yet measured)     (not yet measured)
-flops                              (not yet measured)     (not yet measured)
-SLVT share                         (not yet measured)     (not yet measured)
+cells                              57,472                 67,622
+flops                              12,643                 14,288
+SLVT share                         5.7%                   6.0%
+cells after placement              (not taken)            78,008
 =================================  =====================  =====================
 
-Our hand count of the logic comes to about 47,000 cells, of which the L1 DTLB
-is about 29,500 (about 460 cells an entry: 83 flops, three compares, three
-select slices and the invalidation compare). An ASAP7 netlist carries many
-more cells than such a count, for the inverters behind the kit's
-inverting-output flops, buffering and repair, so the count does not contradict
-the planned 80,000. The first synthesis settles it, and ``L1_ENTRIES`` then
-moves the total by about 460 cells an entry before buffering.
+The 64-entry count comes from the trial synthesis of the working RTL before
+it was committed, the 80-entry one from run I1. Scan, clock tree, hold
+buffers and fill add the rest in layout (about 90,000 cells routed).
 
 From west to east the core holds:
 

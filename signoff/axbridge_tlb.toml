@@ -1,4 +1,4 @@
-include = "signoff/axbridge_tlb.limits.toml"
+include = ["signoff/axbridge_tlb.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
@@ -88,3 +88,30 @@ reason = "held in pclk while the request is high, and read only while the synchr
 scheme = "qualified"
 from = ["u_apb_bridge.core_rdata", "u_apb_bridge.core_err"]
 reason = "held in clk while the acknowledge is high, and taken once the synchronized acknowledge is seen"
+
+# STRUCTURE
+
+[[allow]]
+what = "constant_output"
+names = ["agu0_resp_fault[3]", "agu1_resp_fault[3]", "agu2_resp_fault[3]"]
+reason = "a port answers FAULT with codes 2 to 5 only; codes 8 and above come from the token sequencer on agu_cpl_"
+
+[[allow]]
+what = "constant_output"
+names = ["dc_req_paddr[0]", "dc_req_paddr[1]", "dc_req_paddr[2]"]
+reason = "token accesses are 8-byte aligned, checked before the locked read"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words and the byte offset is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the bridge starts an access on psel and holds pready low until the core domain answers, so the access phase needs no penable"
+
+[[allow]]
+what = "unread_input"
+names = ["ptw_resp_entry[2]", "ptw_resp_entry[3]", "ptw_resp_entry[4]", "ptw_resp_entry[8]", "ptw_resp_entry[9]", "ptw_resp_entry[10]", "ptw_resp_entry[11]", "ptw_resp_entry[52]", "ptw_resp_entry[53]", "ptw_resp_entry[54]", "ptw_resp_entry[55]", "ptw_resp_entry[56]", "ptw_resp_entry[57]", "ptw_resp_entry[58]", "ptw_resp_entry[59]", "ptw_resp_entry[60]", "ptw_resp_entry[61]", "ptw_resp_entry[62]", "ptw_resp_entry[63]"]
+reason = "page-table entry bits other than P, W, A, D, PS and the address are ignored"
