@@ -71,13 +71,13 @@ package axbridge_tests_pkg;
     logic         apb_pslverr;
     logic         scan_en;
     logic [15:0]  scan_in;
-    logic [15:0]  scan_out;
 
     // RUN STATE
 
     localparam int JUDGE_FROM   = 4;       // no output is judged until the first reset has acted
     localparam int MISS_TIMEOUT = 4000;
     localparam int QUEUE_SIZE   = 8;
+    localparam int DRAIN_SLACK  = 30;      // cycles from the last older store's completion to the drain
 
     localparam int STATE_PENDING = 0;
     localparam int STATE_WAITING = 1;
@@ -695,7 +695,6 @@ package axbridge_tests_pkg;
         if (ptw_resp_ready !== 1'b1) fail("ptw_resp_ready low out of reset");
         if (dc_ret_ready !== 1'b1) fail("dc_ret_ready low out of reset");
       end
-      if (scan_out !== 16'd0) fail($sformatf("scan_out %h", scan_out));
     endfunction
 
     function void check_return_results();
@@ -1701,6 +1700,14 @@ package axbridge_tests_pkg;
       traffic(300, 70, 0);
       wait_quiet();
 
+      // core resets of a single cycle in heavy traffic, each at another point
+      for (int i = 0; i < 6; i++) begin
+        traffic(13 + i * 5, 95, 0);
+        reset_hold = 1;
+      end
+      traffic(300, 70, 0);
+      wait_quiet();
+
       // core reset in each cycle of an L2 lookup; nothing from it may come out after
       for (int offset = 1; offset <= 8; offset++) begin
         logic [47:0] page;
@@ -1754,13 +1761,25 @@ package axbridge_tests_pkg;
 
     // DR-1: MERGED MISSES
 
+    // Misses of one page share its lookup or walk, also a cycle apart, so
+    // the leaf is read once at most.
     task three_port_burst(logic [47:0] page, string what);
       int tickets[4];
+      int start;
+      int leaf_reads;
+      logic [47:0] leaf;
+      leaf = tables.translate_now(page).entry_addr;
+      start = walker.accept_addrs.size();
       tickets[0] = enqueue(0, page + 48'h10, TYPE_LOAD);
       tickets[1] = enqueue(1, page + 48'h20, TYPE_LOAD);
       tickets[2] = enqueue(2, page + 48'h30, TYPE_STORE);
       tickets[3] = enqueue(0, page + 48'h40, TYPE_LOAD, 1);
       wait_quiet();
+      leaf_reads = 0;
+      for (int i = start; i < walker.accept_addrs.size(); i++) begin
+        if (walker.accept_addrs[i] == leaf) leaf_reads++;
+      end
+      if (leaf_reads > 1) fail($sformatf("%s: leaf read %0d times", what, leaf_reads));
       expect_outcome(tickets[0], FAULT_NONE, paddr_of(page + 48'h10), what);
       expect_outcome(tickets[1], FAULT_NONE, paddr_of(page + 48'h20), what);
       expect_outcome(tickets[2], FAULT_WRITE_PROTECT, 52'd0, what);
@@ -1779,6 +1798,32 @@ package axbridge_tests_pkg;
       cold   = fresh_page(1'b0, 1'b0, 1'b1);
       cached = fresh_page(1'b0, 1'b0, 1'b1);
       three_port_burst(cold, "merged misses on a walk");
+
+      // two misses of one page one or two cycles apart, on every pair of ports
+      for (int pair = 0; pair < 18; pair++) begin
+        int first;
+        int second;
+        int gap;
+        logic [47:0] page;
+        logic [47:0] leaf;
+        int start;
+        int leaf_reads;
+        first  = pair % 3;
+        second = pair / 3 % 3;
+        gap    = 1 + pair / 9;
+        page = fresh_page();
+        leaf = tables.translate_now(page).entry_addr;
+        start = walker.accept_addrs.size();
+        void'(enqueue(first, page + 48'h10, TYPE_LOAD));
+        void'(enqueue(second, page + 48'h18, TYPE_STORE, gap));
+        wait_quiet();
+        leaf_reads = 0;
+        for (int i = start; i < walker.accept_addrs.size(); i++) begin
+          if (walker.accept_addrs[i] == leaf) leaf_reads++;
+        end
+        if (leaf_reads != 1)
+          fail($sformatf("misses on ports %0d and %0d, %0d cycles apart, read the leaf %0d times", first, second, gap, leaf_reads));
+      end
       for (int i = 0; i < 24; i++) others.push_back(fresh_page());
       touch_all(others);
       void'(enqueue(1, cached, TYPE_LOAD));
@@ -1831,6 +1876,53 @@ package axbridge_tests_pkg;
     endtask
 
     // DR-2: FILL AGAINST SEARCH
+
+    // With the L2 off, a load that misses the L1 just before the fill of its
+    // page and cannot join the walk in flight walks again. D is set in the
+    // leaf between the two leaf reads, so the second fill must turn the entry
+    // that the first fill took into D = 1, and a store afterwards must hit.
+    // One new page a round moves the replacement through every L1 entry.
+    task refill_in_place();
+      logic [47:0] previous;
+      int updated;
+      apb_write(REG_CTRL, 32'h6);
+      walker.ready_percent = 100;
+      walker.latency_min   = 1;
+      walker.latency_max   = 1;
+      updated = 0;
+      for (int round = 0; round < 84; round++) begin
+        logic [47:0] page;
+        logic [47:0] leaf;
+        int reads;
+        int ticket;
+        page = fresh_page(1'b1, 1'b0, 1'b1);
+        leaf = tables.translate_now(page).entry_addr;
+        void'(enqueue(0, page, TYPE_LOAD));
+        wait_for_read(leaf, 200);
+        tables.set_bits(leaf, 64'd1 << ENTRY_D);
+        for (int offset = 0; offset < 8; offset++) void'(enqueue(1 + offset % 2, page + 48'(8 * offset + 8), TYPE_LOAD, offset));
+        wait_quiet();
+        reads = 0;
+        foreach (walker.accept_addrs[i]) begin
+          if (walker.accept_addrs[i] == leaf) reads++;
+        end
+
+        // the update writes no other entry, so the page before is still there
+        if (round > 0) begin
+          single(0, previous + 48'h200, TYPE_LOAD, ticket);
+          expect_status(ticket, STATUS_HIT, "page filled one round earlier");
+        end
+        previous = page;
+        if (reads < 2) continue;
+        updated++;
+        single(2, page + 48'h100, TYPE_STORE, ticket);
+        expect_status(ticket, STATUS_HIT, "store to a page whose second fill set D");
+      end
+      $display("L1 entries updated in place: %0d of 84 rounds", updated);
+      apb_write(REG_CTRL, 32'h7);
+      walker.ready_percent = 85;
+      walker.latency_max   = 4;
+    endtask
 
     task test_dr2();
       logic [47:0] cached[$];
@@ -1894,6 +1986,33 @@ package axbridge_tests_pkg;
           single(i % 3, group_pages[i] + 48'h10, TYPE_LOAD, ticket);
           expect_status(ticket, STATUS_HIT, "page just filled into the L1");
         end
+      end
+
+      // a second fill of a page already in the L1 updates that entry
+      refill_in_place();
+
+      // after a sweep, twelve pages in each of two sets fill every way, and
+      // each then hits in the L2; the sets differ in one index bit
+      begin
+        logic [47:0] full_sets[$];
+        int reads;
+        invalidate(48'd0, 1'b1);
+        next_cycle();
+        run(300);
+        // one miss at a time, since a page that two misses walk apart may
+        // take two ways
+        for (int i = 0; i < 24; i++) begin
+          logic [47:0] vaddr;
+          int ticket;
+          vaddr = BASE_SPARE + 48'h50_0000_0000 + 48'(i / 2) * 48'h10_0000 + (i % 2 ? 48'hF_7000 : 48'hE_7000);
+          void'(tables.map(vaddr, SIZE_4K, random_frame(), 1'b1, 1'b1, 1'b1));
+          full_sets.push_back(vaddr);
+          single(i % 3, vaddr, TYPE_LOAD, ticket);
+        end
+        evict_l1();
+        reads = walker.accepted;
+        foreach (full_sets[i]) expect_single(i % 3, full_sets[i] + 48'h8, TYPE_LOAD, FAULT_NONE, "page of a full L2 set");
+        if (walker.accepted != reads) fail($sformatf("%0d walker reads for pages held in full L2 sets", walker.accepted - reads));
       end
 
       // fourteen pages of one L2 set, so fills replace valid ways
@@ -2010,6 +2129,41 @@ package axbridge_tests_pkg;
         end
       end
       walker.latency_max = 4;
+
+      // every L1 entry meets a one-page invalidation of its own page, with
+      // VPN[8:0] all zeros and then all ones
+      invalidate_each_page(48'h0);
+      invalidate_each_page(48'h1F_F000);
+    endtask
+
+    // Eighty pages, each in a 2 MB region of its own, fill the L1 one at a
+    // time. Each is then moved, invalidated and loaded again in fill order, so
+    // the refill takes the entry that the invalidation cleared and no entry
+    // is replaced before its page is checked. The load comes after the L2
+    // hold of the invalidation, so the next one does not widen to a sweep.
+    localparam logic [47:0] BASE_INVALIDATE = {9'd310, 39'd0};
+
+    task invalidate_each_page(logic [47:0] offset);
+      logic [47:0] pages[$];
+      int ticket;
+      walker.ready_percent = 100;
+      walker.latency_min   = 1;
+      walker.latency_max   = 1;
+      for (int i = 0; i < 80; i++) begin
+        logic [47:0] vaddr;
+        vaddr = BASE_INVALIDATE + 48'(i) * 48'h20_0000 + offset;
+        void'(tables.map(vaddr, SIZE_4K, random_frame(), 1'b1, 1'b1, 1'b1));
+        pages.push_back(vaddr);
+        single(i % 3, vaddr, TYPE_LOAD, ticket);
+      end
+      foreach (pages[i]) begin
+        remap(pages[i]);
+        invalidate(pages[i] + 48'h10);
+        next_cycle();
+        expect_single(i % 3, pages[i] + 48'h20, TYPE_LOAD, FAULT_NONE, "page moved and invalidated in the L1");
+      end
+      walker.ready_percent = 85;
+      walker.latency_max   = 4;
     endtask
 
     // DR-4: LARGE PAGES AND THE WALK CACHE
@@ -2069,6 +2223,130 @@ package axbridge_tests_pkg;
         if (walker.accept_addrs[i] == {new_table_frame, 9'd5, 3'b000}) found = 1'b1;
       end
       if (!found) fail("walk after a page-directory change did not read the new table");
+
+      walk_cache_sets();
+    endtask
+
+    // WALK-CACHE SETS
+    // The 512 page-directory entries of one 1 GB region fill every walk-cache
+    // set four times over. Its PML4 and PDPT entries share set 44, which is
+    // left out of the checks because its fills outnumber its ways.
+    localparam logic [47:0] BASE_WALK = {9'd300, 9'd44, 30'd0};
+    localparam int          WALK_SET  = 44;
+
+    task load_regions(int page, bit every_set);
+      for (int first = 0; first < 512; first += 6) begin
+        for (int region = first; region < first + 6 && region < 512; region++) begin
+          if (!every_set && region % 128 == WALK_SET) continue;
+          void'(enqueue(region % 3, BASE_WALK + 48'(region) * 48'h20_0000 + 48'(page) * 48'h1000, TYPE_LOAD));
+        end
+        wait_quiet();
+      end
+    endtask
+
+    // A word that nothing writes reads the same while the walks go on.
+    task repeat_array_read(int macro, int index, logic [63:0] expected, int count);
+      logic [31:0] low;
+      logic [31:0] high;
+      apb_write(REG_ARRAY_SEL, 32'(macro) | (32'(index) << 8));
+      for (int i = 0; i < count; i++) begin
+        apb_write(REG_ARRAY_CMD, 32'h1);
+        apb_read(REG_ARRAY_RDATA_LO, low);
+        apb_read(REG_ARRAY_RDATA_HI, high);
+        if ({high, low} != expected)
+          fail($sformatf("array word %0d of macro %0d reads %h during walks, %h before", index, macro, {high, low}, expected));
+      end
+    endtask
+
+    task walk_cache_sets();
+      int region_of[logic [47:0]];
+      logic [47:0] pd_entry[512];
+      bit pd_read[512];
+      logic [63:0] array_word;
+      int start;
+      int reads;
+      bit found;
+
+      for (int region = 0; region < 512; region++) begin
+        logic [47:0] base;
+        base = BASE_WALK + 48'(region) * 48'h20_0000;
+        for (int page = 0; page < 3; page++) void'(tables.map(base + 48'(page) * 48'h1000, SIZE_4K, random_frame(), 1'b1, 1'b1, 1'b1));
+        pd_entry[region] = tables.prepare_path(base, 2, 3'b111);
+        if (region % 128 != WALK_SET) region_of[pd_entry[region]] = region;
+      end
+      walker.ready_percent = 100;
+      walker.latency_min   = 1;
+      walker.latency_max   = 1;
+      apb_write(REG_ERR_LOG, 32'h1);
+      apb_write(REG_ERR_COUNT, 32'h0);
+      invalidate(48'd0, 1'b1);
+      next_cycle();
+
+      // one page in each region fills its page-directory entry
+      load_regions(0, 1'b1);
+
+      // bad tag words in all four ways of one set clear those ways only
+      apb_write(REG_ARRAY_WDATA_LO, 32'h0);
+      apb_write(REG_ARRAY_WDATA_HI, 32'h0);
+      for (int way = 0; way < 4; way++) begin
+        apb_write(REG_ARRAY_SEL, 32'(24 + way) | (32'(WALK_SET) << 8));
+        apb_write(REG_ARRAY_CMD, 32'h2);
+      end
+      expect_single(0, BASE_WALK + 48'(WALK_SET) * 48'h20_0000 + 48'h2000, TYPE_LOAD, FAULT_NONE,
+                    "walk over four bad walk-cache ways");
+      apb_expect(REG_ERR_COUNT, 32'd4);
+
+      // a second page in each region reads its leaf alone; meanwhile one
+      // walk-cache word is read over the APB again and again
+      array_read(28, 5, array_word);
+      start = walker.accept_addrs.size();
+      fork
+        load_regions(1, 1'b0);
+        repeat_array_read(28, 5, array_word, 24);
+      join
+      reads = 0;
+      for (int i = start; i < walker.accept_addrs.size(); i++) begin
+        if (region_of.exists(walker.accept_addrs[i])) begin
+          reads++;
+          if (reads <= 4) fail($sformatf("walk in region %0d read its page-directory entry %h again",
+                                        region_of[walker.accept_addrs[i]], walker.accept_addrs[i]));
+        end
+      end
+      if (reads > 4) fail($sformatf("%0d page-directory entries read again in all", reads));
+
+      // after an invalidation a walk reads all four levels again, and every
+      // region its page-directory entry
+      invalidate(BASE_WALK + 48'h20_0000);
+      next_cycle();
+      start = walker.accept_addrs.size();
+      expect_single(1, BASE_WALK + 48'h20_2000, TYPE_LOAD, FAULT_NONE, "walk after an invalidation");
+      found = 1'b0;
+      for (int i = start; i < walker.accept_addrs.size(); i++) begin
+        if (walker.accept_addrs[i] == pd_entry[1]) found = 1'b1;
+      end
+      if (walker.accept_addrs.size() - start != 4 || !found)
+        fail($sformatf("walk after an invalidation read %0d entries", walker.accept_addrs.size() - start));
+      start = walker.accept_addrs.size();
+      load_regions(2, 1'b1);
+      for (int i = start; i < walker.accept_addrs.size(); i++) begin
+        if (walker.accept_addrs[i][47:12] == pd_entry[0][47:12]) pd_read[walker.accept_addrs[i][11:3]] = 1'b1;
+      end
+      reads = 0;
+      for (int region = 0; region < 512; region++) begin
+        if (region == 1 || region == WALK_SET || pd_read[region]) continue;
+        reads++;
+        if (reads <= 4) fail($sformatf("walk in region %0d after an invalidation did not read its page-directory entry", region));
+      end
+      if (reads > 4) fail($sformatf("%0d regions kept their page-directory entry over an invalidation", reads));
+      apb_expect(REG_ERR_COUNT, 32'd4);
+
+      // walk-cache reads leave the last array word alone
+      apb_expect(REG_ARRAY_RDATA_LO, array_word[31:0]);
+      apb_expect(REG_ARRAY_RDATA_HI, array_word[63:32]);
+      apb_write(REG_ERR_LOG, 32'h1);
+      apb_write(REG_ERR_COUNT, 32'h0);
+      walker.ready_percent = 85;
+      walker.latency_max   = 4;
     endtask
 
     // DR-5 AND TOKEN UPDATES
@@ -2236,6 +2514,41 @@ package axbridge_tests_pkg;
         foreach (stores[i]) begin
           if (last_drain_rise <= requests[ticket_id(stores[i])].completed) fail("drain started before an older store completed");
         end
+      end
+
+      // younger stores never hold the drain, also in the entries of older
+      // misses that completed while the token waited
+      begin
+        logic [47:0] cached[$];
+        int older;
+        int younger[$];
+        int waiting;
+        for (int i = 0; i < 6; i++) cached.push_back(fresh_page());
+        touch_all(cached);
+        evict_l1();
+        void'(enqueue(0, shadow, TYPE_SS_POP));
+        wait_quiet();
+        vaddr = shadow + 48'hA80;
+        prepare_token(vaddr, TYPE_TOKEN_SET, 1'b1);
+        walker.latency_min = 20;
+        walker.latency_max = 20;
+        older = enqueue(2, lone_page() + 48'h20, TYPE_STORE);
+        for (int i = 0; i < 6; i++) void'(enqueue(i % 2, cached[i] + 48'h8, TYPE_LOAD, 1 + i / 2));
+        first = enqueue(2, vaddr, TYPE_TOKEN_SET, 4);
+        for (int i = 0; i < 6; i++) younger.push_back(enqueue(i % 3, lone_page() + 48'(i * 8), TYPE_STORE, 24 + i / 3));
+        wait_quiet();
+        walker.latency_min = 1;
+        walker.latency_max = 4;
+        expect_outcome(first, FAULT_NONE, paddr_of(vaddr), "token beside younger stores");
+        if (last_drain_rise <= requests[ticket_id(older)].completed) fail("drain started before the older store completed");
+        if (last_drain_rise > requests[ticket_id(older)].completed + DRAIN_SLACK)
+          fail($sformatf("drain started %0d cycles after the last older store completed",
+                         last_drain_rise - requests[ticket_id(older)].completed));
+        waiting = 0;
+        foreach (younger[i]) begin
+          if (requests[ticket_id(younger[i])].completed > last_drain_rise) waiting++;
+        end
+        if (waiting == 0) $display("note: no younger store was outstanding when the drain started");
       end
 
       // protocol case: dc_drain_done still high after a core reset

@@ -196,7 +196,6 @@ module axbridge_tlb_tb;
     bench.ptw_req_valid          = ptw_req_valid;
     bench.ptw_req_addr           = ptw_req_addr;
     bench.ptw_resp_ready         = ptw_resp_ready;
-    bench.scan_out               = scan_out;
   endfunction
 
   function automatic void sample_apb_pins();

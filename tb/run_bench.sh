@@ -2,7 +2,7 @@
 set -e
 cd "$(dirname "$0")/.."
 
-out=build/tb/verilator
+out=${BENCH_DIR:-build/tb/verilator}
 mkdir -p "$out"
 
 # RTL as design.json lists it, else every file under rtl/
