@@ -2,7 +2,7 @@
 set -e
 cd "$(dirname "$0")/../.."
 
-out=build/tb/poppy
+out=${BENCH_DIR:-build/tb/poppy}
 mkdir -p "$out"
 
 rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")

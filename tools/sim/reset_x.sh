@@ -1,0 +1,36 @@
+#!/bin/sh
+set -e
+cd "$(dirname "$0")/../.."
+
+out=${RESET_X_DIR:-build/reset_x}
+mkdir -p "$out"
+
+rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+[ -n "$rtl" ] || rtl=$(ls rtl/*.sv)
+cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# A file given as an argument replaces the design file of the same name
+{
+  for file in $rtl; do
+    for replacement in "$@"; do
+      [ "$(basename "$replacement")" = "$(basename "$file")" ] && file=$replacement
+    done
+    echo "$file"
+  done
+  echo "-v $cells"
+  echo macros/fakeram_256x64.sv
+  echo macros/fakeram7_128x64.sv
+  echo tb/reset_x_tb.sv
+} > "$out/files.f"
+
+if poppy sim -f "$out/files.f" --top reset_x_tb --timescale 1ns/1ps --threads 1 --seed 1 \
+     --cache "$out/cache" > "$out/reset_x.log" 2>&1; then
+  code=0
+else
+  code=$?
+fi
+grep -E "ERROR|RESET X" "$out/reset_x.log" | head -20
+if [ "$code" -ne 0 ] || ! grep -q "^RESET X PASS" "$out/reset_x.log"; then
+  echo "reset check failed (exit $code), log in $out/reset_x.log"
+  exit 1
+fi
