@@ -248,6 +248,13 @@ The walk ends with:
 * ``NOT_PRESENT`` when an entry read without error has P = 0;
 
 Only ``ptw_resp_error`` is logged (``ERR_LOG`` source 5).
+
+A walk reads over the walker link only the levels below the deepest upper
+level entry held in the walk cache (``CTRL.WC_EN`` = 1). The walk cache keeps
+the PML4, PDPT and PD entries that walks read, four ways a set, so after an
+invalidation four entries of one set stay until a fifth replaces one. Two
+separate walks of one page, such as after a ``RETRY`` burst, may fill two
+L2 ways with the same translation.
 * otherwise a leaf of 4 KB, 2 MB or 1 GB. The physical address is the frame
   with the virtual address's offset within the page.
 
@@ -313,8 +320,9 @@ alignment. Any fault ends it there. Otherwise the sequencer:
 #. completes on ``agu_cpl_`` with ``NONE`` and the physical address on a
    match, or ``TOKEN_MISMATCH`` with zero address.
 
-One token is handled at a time. A token request that arrives while another
-is in progress, from acceptance to completion, gets ``RETRY``. Token
+One token is handled at a time. Let a token be presented in cycle t0 and
+complete in cycle c. Another token presented from t0+1 to c-3 gets
+``RETRY``, and one presented from c-2 to c+1 may get either answer. Token
 completions take their turn with other completions.
 
 Ordering where requests meet
@@ -348,8 +356,11 @@ Ordering where requests meet
   so ``dc_drain_req`` stays low until every such store has completed on
   ``agu_cpl_``. The core places a completed store in its store buffer before
   ``dc_drain_req`` can rise, which is the cycle after the completion at the
-  earliest. Stores issued after the token may be translated while it is in
-  progress; their order against the token's write is the data cache's.
+  earliest. Once the token's translation and checks are done and every
+  older store has completed, ``dc_drain_req`` rises within 30 cycles.
+  Younger stores never hold it. Stores issued after the token may be
+  translated while it is in progress; their order against the token's write
+  is the data cache's.
 * **Return check.** Independent of every other port.
 
 Resets
@@ -395,7 +406,8 @@ normally.
 Registers
 ---------
 
-The registers live in the core domain. Each APB access crosses into it and
+Bits outside the listed fields read 0 and ignore writes. The registers live
+in the core domain. Each APB access crosses into it and
 back, so it takes several ``pclk`` cycles. Addresses are byte addresses of
 32-bit words; ``paddr[1:0]`` is ignored. An address not listed completes with
 ``pslverr`` high, reads zero and writes nothing. Writes to read-only fields
