@@ -12,7 +12,7 @@ SYNTH_DIR  := $(BUILD)/synth
 PNR_DIR    := $(BUILD)/pnr
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: all lint bench synth floorplan place cts route eco gds views signoff model ci clean readme-picture power-sources
+.PHONY: all lint bench synth floorplan place cts route eco gds views signoff model ci clean readme-picture power-sources check-scan check-reset
 
 all: place
 
@@ -59,8 +59,17 @@ ci:
 # run and the project's own checks.
 signoff: gds views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(CI_OUT)/$(TOP)
-	$(MAKE) check-floorplan check-clock eqcheck
+	$(MAKE) check-floorplan check-clock eqcheck check-scan check-reset
 	tclsh scripts/slvt_share.tcl $(PNR_DIR)/6_final.v
+
+# OWN CHECKS
+# Scan shift through every chain of the routed netlist, and a four-state run
+# in which no control output is unknown after reset.
+check-scan: $(PNR_DIR)/6_final.v
+	scripts/scan_shift.sh $< $(BUILD)/scan_shift
+
+check-reset:
+	tools/sim/reset_x.sh
 
 clean:
 	rm -rf $(BUILD)/*
