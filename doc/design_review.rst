@@ -75,7 +75,7 @@ runs/.
      - Sweep of all L2 sets from the first cycle after reset with lookups
        held, odd parity, L1 valid bits reset even where gated.
      - ``+test=resets``, gate simulation from all ones
-     - bench passed; gate simulation planned
+     - passed, with gate simulation from all ones in run R2
    * - DR-7
      - Lookup, select and permission check in one cycle come to 913 ps in LVT
        against 808 ps, worse with the ports spread along the edge.
@@ -115,7 +115,7 @@ runs/.
      - M6 and M7 straps over the macro field and walk-cache column, the
        feedthrough tracks kept clear, and a stated 50 um bump grid.
      - sign-off IR check
-     - planned
+     - open: 78.5% in run R2
    * - R2-1
      - A load issued after an invalidation joins an older walk marked no-fill
        and returns the old frame, and later loads can keep joining it.

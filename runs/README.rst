@@ -4,7 +4,11 @@ Runs
 One row per run that decided something. Slack is at the slow corner (SS,
 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty) unless the column says FF.
 Area is standard-cell area without fill, taps or macros. A dash means the
-stage was not reached or the figure was not taken.
+stage was not reached or the figure was not taken. WNS and hold of the
+routed runs are the flow's own figures after routing; sign-off's are in the
+records. Overflow is global routing's count of tracks over the capacity
+left by the 25% layer adjustment; every such edge still had free tracks,
+and detailed routing ended with 0 violations each time.
 
 =====  ==========  ================  =========  =========  ==========  ========  =====  ==========  ===========================
 run    commit      stage reached     WNS (ps)   TNS (ps)   hold (ps)   overflow  DRC    area (um2)  record
@@ -13,4 +17,7 @@ T1     (working)   synthesis         0          0          --          --       
 T2     (working)   placement         0          0          --          --        --     8,582       `trial_layout.rst`
 T3     (working)   detailed route    0          0          +8.8 (FF)   716 (GR)  0      11,073      `trial_layout.rst`
 I1     6ea8005     placement         0          0          --          --        --     11,673      `i1_placement.rst`
+R1     0eb9932     sign-off (whole)  0          0          +9.2 (FF)   2,809     0      12,801      `r1_route_signoff.rst`
+R2     a8a68fa     sign-off (whole)  0          0          +9.5 (FF)   2,475     0      12,775      `r2_r3_grid.rst`
+R3     (reverted)  power and IR      0          0          +9.5 (FF)   2,563     0      12,792      `r2_r3_grid.rst`
 =====  ==========  ================  =========  =========  ==========  ========  =====  ==========  ===========================

@@ -2,7 +2,7 @@ Own checks seen to fail
 =======================
 
 Each check that the project writes was run once on a bad input and seen to
-fail, on the layout of run R1 (commit ``0eb9932``). The bad inputs were
+fail, on the layouts of runs R1 and R2. The bad inputs were
 made under ``build/bad/`` and are not kept.
 
 * ``scripts/check_floorplan.tcl`` on the placed DEF with ``agu0_valid``
@@ -17,6 +17,16 @@ made under ``build/bad/`` and are not kept.
   exit 1, NOT-EQUIVALENT at ``agu0_resp_tag[2]``. With a 5 s budget the same
   proof is undecided and exits 2, which also fails make.
 
-The same checks pass on the good inputs: the floorplan check 12 of 12
+* ``scripts/scan_shift.sh`` on a copy of the routed netlist with one SI pin
+  moved to another net: exit 1, ``chain 6: 331 flops, then open``; with one
+  SE pin tied low: exit 1, ``chain 6 ... FAIL (76 bits wrong, no delay
+  fits)``.
+* The four-state reset check (``make check-reset``) with the reset of the
+  token sequencer's drain request removed from a copy of its RTL: exit 1,
+  ``dc_drain_req`` unknown from cycle 10.
+
+The same checks pass on the good inputs: the scan shift ``SCAN PASS: 16
+chains, 1107 cycles shifted``, the reset check ``RESET X PASS: 406 clk and
+32 pclk cycles``, the floorplan check 12 of 12
 items, SLVT 6.0% of the synthesized cells, and the equivalence proofs of the
 synthesized, placed and routed netlists (about 20 s each).
