@@ -30,8 +30,8 @@ include tools/tools.mk
 
 # README PICTURE
 # A reduced copy of the routed layout's picture, committed for the README.
-$(PNR_DIR)/final.png: $(PNR_DIR)/6_final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen INPUT_DEF=$< IMAGE=$@ \
+$(PNR_DIR)/final.png: $(FINAL_DB) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen INPUT_DEF=$(PNR_DIR)/6_final.def IMAGE=$@ \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(PNR_DIR)/picture_final.log 2>&1
 
 readme-picture: $(PNR_DIR)/final.png
@@ -39,8 +39,8 @@ readme-picture: $(PNR_DIR)/final.png
 
 # SUPPLY FEED POINTS
 # Sign-off feeds each rail at its 50 um bump grid, on the M9 straps under each pad.
-power-sources: $(PNR_DIR)/6_final.def
-	python3 scripts/bump_sources.py $< signoff/power_sources.toml
+power-sources: $(FINAL_DB)
+	python3 scripts/bump_sources.py $(PNR_DIR)/6_final.def signoff/power_sources.toml
 
 # CONTINUOUS INTEGRATION
 # Function first, then the full-size flow through detailed routing, the checks
@@ -65,8 +65,8 @@ signoff: gds views
 # OWN CHECKS
 # Scan shift through every chain of the routed netlist, and a four-state run
 # in which no control output is unknown after reset.
-check-scan: $(PNR_DIR)/6_final.v
-	scripts/scan_shift.sh $< $(BUILD)/scan_shift
+check-scan: $(FINAL_DB)
+	scripts/scan_shift.sh $(PNR_DIR)/6_final.v $(BUILD)/scan_shift
 
 check-reset:
 	tools/sim/reset_x.sh
