@@ -12,7 +12,7 @@ SYNTH_DIR  := $(BUILD)/synth
 PNR_DIR    := $(BUILD)/pnr
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: all lint bench synth floorplan place cts route eco gds views signoff model ci clean readme-picture power-sources check-scan check-reset
+.PHONY: all lint bench synth floorplan place cts route eco gds views signoff model ci clean readme-picture power-sources check-scan check-reset bus-report
 
 all: place
 
@@ -59,7 +59,7 @@ ci:
 # run and the project's own checks.
 signoff: gds views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(CI_OUT)/$(TOP)
-	$(MAKE) check-floorplan check-clock eqcheck check-scan check-reset
+	$(MAKE) check-floorplan check-clock eqcheck check-scan check-reset bus-report
 	tclsh scripts/slvt_share.tcl $(PNR_DIR)/6_final.v
 
 # OWN CHECKS
@@ -70,6 +70,10 @@ check-scan: $(FINAL_DB)
 
 check-reset:
 	tools/sim/reset_x.sh
+
+# Setup slack of each bus segment of the plan on the routed database
+bus-report: $(FINAL_DB)
+	openroad -no_init -no_splash -exit scripts/bus_report.tcl
 
 clean:
 	rm -rf $(BUILD)/*

@@ -39,8 +39,28 @@ lookup cycle has no room for a long wire from the edge to the L1 array.
 Buses
 -----
 
-The buses below are planned. Each segment's slack is to be read on the routed
-database, and none has been measured yet.
+The buses below are the plan. Each segment's setup slack was read on the
+routed database of run R2 at the slow corner with extracted parasitics
+(``make bus-report``, ``scripts/bus_report.tcl``):
+
+=====================================  ==========
+segment                                setup (ps)
+=====================================  ==========
+feedthrough north pins to station 1    +250.0
+feedthrough station 1 to station 2     +232.1
+feedthrough station 2 to south pins    +234.8
+L2 macro address and enables           +326.5
+L2 macro read data to capture          +101.7
+L2 capture to result                   +150.7
+walker requests out                    +139.7
+walker responses in                    +28.9
+data-cache return in                   +76.5
+data-cache responses in                +35.9
+=====================================  ==========
+
+The layers and repeaters in the table below are the plan. The router and
+the timing repair chose the real ones, which have not been listed bus by
+bus.
 
 .. list-table::
    :header-rows: 1

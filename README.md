@@ -87,10 +87,11 @@ Open:
 - Global routing counts 2,475 tracks over the capacity left by its 25%
   layer adjustment (every such edge had free tracks, and detailed routing
   ends with 0 violations).
-- The bus plan in [doc/integration.rst](doc/integration.rst) (stations,
-  layers and repeaters of the feedthrough, the L2 macro buses, the walker
-  link and the data-cache return) is planned; each segment's slack on the
-  routed database is not yet reported.
+- The bus plan in [doc/integration.rst](doc/integration.rst) gives each
+  segment's slack on the routed database (all positive, the walker response
+  input the tightest at +28.9 ps), but the layers and repeaters the router
+  chose are not yet listed bus by bus, and `scripts/bus_report.tcl` has not
+  yet been seen to fail on a bad input.
 - The SRAMs have typical-only timing views and no layout, so their paths,
   power and IR drop are estimates.
 
@@ -107,7 +108,7 @@ The test command, which CI runs, is
 | `make floorplan place` | floorplan and placed database in `build/pnr/` |
 | `make cts route eco finish` | clock tree, routing, ECO and the final database |
 | `make gds views` | GDS and hand-off views in `build/views/` |
-| `make check-floorplan check-clock check-scan check-reset` | the project's own checks |
+| `make check-floorplan check-clock check-scan check-reset bus-report` | the project's own checks and the bus segments' slack |
 | `make eqcheck` | equivalence of the last netlist with the RTL |
 | `make power-sources` | sign-off feed points at the bump grid, after a layout change |
 | `make signoff` | everything from a clean checkout, the whole sign-off run and the own checks |
