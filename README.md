@@ -30,7 +30,7 @@ whole sign-off run, on commit `a8a68fa`; its layout is what HEAD builds.
 | L1 miss, uncontended L2 hit | at most 7 cycles after the hit response | 5 (t+7) | bench, `+test=latency` |
 | feedthrough | exactly 2 cycles | 2 | bench, `+test=latency` |
 | hit throughput | 3.0 translations per cycle | 3.0 | bench, `+test=workload` |
-| SLVT share | at most 28% of cells | 6.0% synthesized, 13.6% placed | I1 |
+| SLVT share | at most 28% of cells | 6.0% synthesized, 13.6% placed, 17.5% routed | I1, R2 |
 | outline | rectangle 1.2:1, 62% at floorplan | die 242.0 x 201.7 um (1.200:1), 62.0% | I1 |
 | cells | about 80,000 (estimate); `L1_ENTRIES` 24 to 80 | 67,622 synthesized, 78,008 placed, 89,594 routed at `L1_ENTRIES` = 80 | I1, R2 |
 | macros | 24 of 256x64, 8 of 128x64 | 32 | R2 |
@@ -38,7 +38,7 @@ whole sign-off run, on commit `a8a68fa`; its layout is what HEAD builds.
 | static IR drop, 50 um bumps per rail | 3% per rail | 78.5% (VDD) and 74.7% (VSS), worst under the feedthrough band: **open** | R2 |
 | DRC, LVS, routing, antennas | clean | pass (DRC on sampled windows; no antenna rules in the kit) | R2 |
 | equivalence | netlist equals RTL | proved for the synthesized and routed netlists | R2, CI |
-| coverage, mutants | 90% lines and branches; 26/30 and 14/20 | 99.3% and 98.8%; 29/30 and 18/20 | R2 |
+| coverage, mutants | 90% lines and branches; 26/30 and 14/20 | 99.5% and 99.0%; 29/30 and 18/20 | R2 |
 | gate simulation | every run passes from random and all-ones starts | 24 of 24 | R2 |
 | scan shift, 16 chains | every chain shifts | 16 chains of 946, 947 and 87 flops pass | `make check-scan` |
 | control outputs after reset, four-state | none unknown | pass, 406 clk and 32 pclk cycles | `make check-reset` |
