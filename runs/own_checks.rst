@@ -25,7 +25,11 @@ made under ``build/bad/`` and are not kept.
   token sequencer's drain request removed from a copy of its RTL: exit 1,
   ``dc_drain_req`` unknown from cycle 10.
 
-The same checks pass on the good inputs: the scan shift ``SCAN PASS: 16
+* ``scripts/bus_report.tcl`` on the routed DEF of R2 with a copy of its
+  SPEF in which the capacitance of the 256 ``ft_in_data`` nets was scaled
+  by 200: exit 1, ``feedthrough north pins to station 1 -1127.9``.
+
+The same checks pass on the good inputs: every bus segment positive, the scan shift ``SCAN PASS: 16
 chains, 1107 cycles shifted``, the reset check ``RESET X PASS: 406 clk and
 32 pclk cycles``, the floorplan check 12 of 12
 items, SLVT 6.0% of the synthesized cells, and the equivalence proofs of the

@@ -90,8 +90,7 @@ Open:
 - The bus plan in [doc/integration.rst](doc/integration.rst) gives each
   segment's slack on the routed database (all positive, the walker response
   input the tightest at +28.9 ps), but the layers and repeaters the router
-  chose are not yet listed bus by bus, and `scripts/bus_report.tcl` has not
-  yet been seen to fail on a bad input.
+  chose are not yet listed bus by bus.
 - The SRAMs have typical-only timing views and no layout, so their paths,
   power and IR drop are estimates.
 
