@@ -12,7 +12,7 @@ SYNTH_DIR  := $(BUILD)/synth
 PNR_DIR    := $(BUILD)/pnr
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: all lint bench synth floorplan place cts route eco gds views signoff model ci clean readme-picture power-sources check-scan check-reset bus-plan bus-plan-doc port-budget check-views ir-map
+.PHONY: all lint bench synth floorplan place cts route eco gds views signoff model ci clean readme-picture power-sources check-scan check-reset bus-plan bus-plan-doc port-budget check-views ir-map census
 
 all: place
 
@@ -150,6 +150,18 @@ check-views: views
 	done; wait
 	@CHECK_DIR=$(VIEWS_CHECK_DIR) tclsh scripts/check_views.tcl > $(VIEWS_CHECK_DIR)/check_views.log; \
 	  status=$$?; cat $(VIEWS_CHECK_DIR)/check_views.log; exit $$status
+
+# REPAIR CENSUS
+# Hold and rebuffer cells of the routed block, counted by the start and end
+# of the chain each one stands in.
+CENSUS_DIR := $(BUILD)/census
+
+census: $(FINAL_DB)
+	@mkdir -p $(CENSUS_DIR)
+	INPUT_DEF=$(PNR_DIR)/6_final.def CENSUS_CSV=$(CENSUS_DIR)/census.csv \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/repair_census.tcl > $(CENSUS_DIR)/census.log 2>&1 \
+	  || { tail -n 20 $(CENSUS_DIR)/census.log; exit 1; }
+	@grep -E '^(census|FAIL)' $(CENSUS_DIR)/census.log
 
 # STATIC DROP MAP
 # The router's own power-grid analysis on the placed database, with the bump
