@@ -91,15 +91,6 @@ signoff: gds views
 	$(MAKE) check-floorplan check-clock equivalence check-scan check-reset bus-plan port-budget check-views
 	tclsh scripts/slvt_share.tcl $(PNR_DIR)/6_final.v
 
-# OWN CHECKS
-# Scan shift through every chain of the routed netlist, and a four-state run
-# in which no control output is unknown after reset.
-check-scan: $(FINAL_DB)
-	scripts/scan_shift.sh $(PNR_DIR)/6_final.v $(BUILD)/scan_shift
-
-check-reset:
-	tools/sim/reset_x.sh
-
 # BUS PLAN
 # Stations, layers, repeaters and slack of every bus segment on the routed
 # database. Each corner is read in a session of its own, and the two results
@@ -164,7 +155,7 @@ census: $(FINAL_DB)
 	@grep -E '^(census|FAIL)' $(CENSUS_DIR)/census.log
 
 # STATIC DROP MAP
-# The router's own power-grid analysis on the placed database, with the bump
+# OpenROAD's power-grid analysis on the placed database, with the bump
 # grid of the feed model and the specification's macro power, drawn per rail.
 IR_DIR := $(BUILD)/ir
 

@@ -17,10 +17,13 @@ made under ``build/bad/`` and are not kept.
   exit 1, NOT-EQUIVALENT at ``agu0_resp_tag[2]``. With a 5 s budget the same
   proof is undecided and exits 2, which also fails make.
 
-* ``scripts/scan_shift.sh`` on a copy of the routed netlist with one SI pin
-  moved to another net: exit 1, ``chain 6: 331 flops, then open``; with one
-  SE pin tied low: exit 1, ``chain 6 ... FAIL (76 bits wrong, no delay
-  fits)``.
+* The scan shift (then ``scripts/scan_shift.sh`` in Icarus Verilog) on a
+  copy of the routed netlist with one SI pin moved to another net: exit 1,
+  ``chain 6: 331 flops, then open``; with one SE pin tied low: exit 1,
+  ``chain 6 ... FAIL (76 bits wrong, no delay fits)``. Since the shift moved
+  to the simulator (``tools/sim/scan_shift.sh``) the same two faults on the
+  release netlist give ``chain 6: 833 flops, then open at _000039_`` and
+  ``chain 6 ... FAIL (80 bits wrong, no delay fits)``, exit 1 each.
 * The four-state reset check (``make check-reset``) with the reset of the
   token sequencer's drain request removed from a copy of its RTL: exit 1,
   ``dc_drain_req`` unknown from cycle 10.

@@ -140,9 +140,10 @@ The test command, which CI runs, is
 | `make floorplan place` | floorplan and placed database in `build/pnr/` |
 | `make cts route eco finish` | clock tree, routing, ECO and the final database |
 | `make gds views` | GDS and hand-off views in `build/views/` |
+| `make bench` | the twelve bench runs on the RTL in the simulator |
 | `make check-floorplan check-clock check-scan check-reset` | the project's own floorplan, clock, scan and reset checks |
 | `make bus-plan bus-plan-doc port-budget check-views` | bus plan tables, port budgets and the hand-off views' check |
-| `make ir-map` | the layout tool's drop map of the placed database |
+| `make ir-map` | OpenROAD's drop map of the placed database |
 | `make mutant-proofs` | equivalence of the listed surviving mutants with the frozen RTL |
 | `make equivalence` | equivalence of the last netlist with the RTL |
 | `make power-sources` | sign-off feed points at the bump grid, after a layout change |
@@ -158,5 +159,5 @@ The project needs the installed `signoff` command, which is its sign-off:
 only SIGNOFF PASS is signed off. Synthesis, layout, simulation and
 equivalence run on the tools described in [tools/README.rst](tools/README.rst);
 every file that names them is in `tools/`. Open tools used directly:
-Verilator, Icarus Verilog, Yosys, OpenROAD (pictures and checks), KLayout,
+Verilator, Yosys, OpenROAD (pictures and checks), KLayout,
 ImageMagick and rumur.
