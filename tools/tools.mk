@@ -1,6 +1,6 @@
 -include tools/synth.mk
 -include tools/pnr.mk
--include tools/sim.mk
 -include tools/route.mk
+-include tools/sim.mk
 -include tools/eq.mk
 -include tools/mutants.mk
