@@ -57,12 +57,25 @@ crosses the 168 um of macros in one cycle. The bus is planned on M7
 because the macros block M1 to M4 and the L2 buses take M5 and M6 across the
 field. No repeaters are planned over the macros, where no cell can stand.
 
+Each bit keeps to the M7 track above its pins from station 1 to station 2.
+Its station 1 flop, the cell that drives the run and its station 2 flop stand
+in the bit's pin column, with the D pins and the driver's output on the x of
+the pins. In the north fence each driver takes the lowest row with room for
+it and for its flop in a row above, so the track carries the north pin
+segment down to station 1 and the run below it. Station 2 fills the south
+fence from the top, so the track below each flop is left to the south pin
+segment. The 300 run nets are kept from repair and held to M7 in routing,
+and only the pin access at both ends leaves the layer. The drivers are data
+cells, because the clock inverters are barred from data nets.
+
 The script checks that every bit passes exactly two flops, both on their D
 pins, from its ``ft_in_`` pin to the ``ft_out_`` pin of the same name, and that
 the 600 flops form exactly two station groups inside the outline (a group is
 one stage in one region). It also checks that each ``ft_in_`` pin is on the
 north edge, each ``ft_out_`` pin on the south edge, both on M7 and at the same
-x. The table of pin positions for the neighbours follows the feedthrough
+x, and that the D pins of both station flops and the output pin that drives
+the run lie within half the bus pitch (0.064 um) of the bit's pin x. The
+table of pin positions for the neighbours follows the feedthrough
 tables, and the list of every pin is written to
 ``build/bus_plan/feedthrough_pins.txt``.
 
@@ -127,23 +140,25 @@ without repeaters, inside the 375 ps port budget.
 What the routed database shows
 ------------------------------
 
-The figures below are those of the run named at the top of this note, the
-layout of the whole sign-off run R6.
+The figures below are those of the run named at the top of this note.
 
 * Every segment has positive setup slack at SS and positive hold slack at FF.
-  The pin segments of the walker response (+57.9 ps) and of the data-cache
-  response (+59.5 ps) are the tightest for setup. The register-to-pin segment
-  of the L2 macro inputs (+16.6 ps) and the walker response inputs
+  The pin segments of the walker response (+46.4 ps) and of the data-cache
+  response (+48.4 ps) are the tightest for setup. The register-to-pin segment
+  of the L2 macro inputs (+13.9 ps) and the walker response inputs
   (+20.8 ps) are the tightest for hold.
 * The feedthrough stations are where the plan puts them, station 1 in the
-  north band and station 2 in the south band. The middle segment has no
-  repeater over the field. Each bit is driven by one inverter in the north
-  fence, most of them CKINVDCx20, and its longest run is 199.7 um. The router
-  took M7 for 53% of its length and M5 for 41%, mostly down the middle
-  channel, so the bits do not all keep to the tracks above their pins.
-* The north pin segment carries up to seven buffers a bit (1,706 in all).
+  north band and station 2 in the south band, and every bit stands in its
+  own pin column. Each run net joins its driver in the north fence to its
+  station 2 flop and nothing else, so the middle segment has no repeater.
+  The 288 data and ECC bits are driven by INVx13, the 12 control bits by the
+  NOR2x2 that applies the reset, and the longest run is 184.2 um. M7 carries
+  96% of the segment's wire. The rest is the pin access at both ends and the
+  short nets from station 1 to the driver, which also carry the scan input
+  of the next flop in the chain.
+* The north pin segment carries up to eight buffers a bit (2,039 in all).
   They are hold buffers: the pins have no minimum input delay and station 1
-  is clocked about 150 ps after the clock pin at FF.
+  is clocked about 210 ps after the clock pin at FF.
 * The capture registers of each way stand in the strip along its column's
   pin edge (x 76 to 188 um), so read data no longer crosses a column before
   it is captured.

@@ -534,7 +534,9 @@ all groups are in *Axbridge-TLB integration notes* and *Axbridge-TLB bus plan*.
 Signals use M1 to M7, and M8 and M9 carry power only. The feedthrough runs on
 M7 over the middle column pair. The run between the two stations has no
 repeater, since a repeater could stand only in the middle channel and every
-bit over a column would jog to it on M6. The L2 address and read-data buses use M4 at
+bit over a column would jog to it on M6. Each bit's station flops and the
+driver of its run stand under its pins, and the run keeps to the M7 track
+above them. The L2 address and read-data buses use M4 at
 the macro pins, M5 in the channels and M6 across the field. The macros obstruct
 M1 to M4.
 

@@ -27,7 +27,9 @@ lappend slow_libs \
   $platform_dir/lib/NLDM/fakeram_256x64.lib \
   $platform_dir/lib/NLDM/fakeram7_128x64.lib
 
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4* DFFLQx4* DFFASRHQN*}
+# The clock inverters are barred from data nets, where repair took CKINVDCx20 for
+# the station run drivers. The clock tree names its own buffers.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4* DFFLQx4* DFFASRHQN* CKINVDC*}
 
 # FLOORPLAN
 
@@ -179,9 +181,11 @@ set clock_slew_limit   70               ;# ps on every clock pin at the slow cor
 set macro_clock_pin    clk
 set macro_clock_buffer BUFx6f_ASAP7_75t_SL
 set macro_clock_lead   60               ;# ps at the slow corner, from the tap to the register leaf
+set station_clock_lead 50               ;# ps at the slow corner, station 1 ahead of its leaf
 set small_clock_limit  10               ;# registers; a clock this small is buffered by hand
 set small_clock_buffer BUFx4_ASAP7_75t_SL
-set hold_margin        10               ;# ps, for the change from estimates to extracted wires
+set hold_margin        -8               ;# ps at global route, where hold reads worse than extracted
+set port_hold_margin   5                ;# ps more on port paths, for flat timing at the chip
 
 # Placement estimates read up to 120 ps better than global routes on the long
 # nets from the L2 macros' outputs, so repair after the tree keeps a margin.
@@ -206,6 +210,15 @@ set m9_resistance         8.9e-3
 
 set eco_setup_margin      0             ;# ps, on extracted wires
 set eco_hold_margin       3             ;# ps, on extracted wires
+
+# THRESHOLD RECOVERY
+
+# Cells move to a higher threshold while the slow corner keeps this much setup
+# slack on extracted wires. It stays above the ECO margin to leave room for
+# sign-off's own extraction.
+set vt_setup_margin       15            ;# ps
+set vt_slack_floor        3             ;# ps above the margin before a cell is tried
+set vt_batch_size         2000          ;# cells swapped between timing updates
 
 # FINISH
 

@@ -157,6 +157,71 @@ foreach {pin root} $macro_clock_nets {
 }
 puts "macro clock: [expr {[llength $macro_clock_nets] / 2}] pins on the register tree"
 
+# STATION 1 AHEAD OF THE PORT REGISTERS
+
+# The north feedthrough pins have no minimum input delay, and the early
+# reference edge against a late station clock left every bit about 30 ps short
+# of hold at the fast corner. The leaf buffers of station 1 are fed from higher
+# up the tree, so that its flops are clocked ahead of the other port registers
+# but within the 41.7 ps port skew. The run to station 2 has 200 ps of setup
+# to give.
+proc closest_upstream_net {net lead} {
+  set start [driver_arrival $net]
+  set best $net
+  set best_error $lead
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [[$driver getInst] getMaster]]} {
+      return $best
+    }
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    if {[llength [$input getBTerms]] > 0} {
+      return $best
+    }
+    set net $input
+    set error [expr {abs($start - [driver_arrival $net] - $lead)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    } else {
+      return $best
+    }
+  }
+}
+
+set station_leaves {}
+foreach inst [$block getInsts] {
+  if {[regexp $station_north [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    set leaf [[$inst findITerm CLK] getNet]
+    dict set station_leaves [$leaf getName] $leaf
+  }
+}
+set moved_others 0
+foreach leaf [dict values $station_leaves] {
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isInputSignal] && ![regexp $station_north [[$iterm getInst] getName]]} {
+      incr moved_others
+    }
+  }
+  set buffer [[$leaf getFirstOutput] getInst]
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input_pin $iterm
+    }
+  }
+  set input [$input_pin getNet]
+  set feed [closest_upstream_net $input $station_clock_lead]
+  set gain [expr {[driver_arrival $input] - [driver_arrival $feed]}]
+  $input_pin disconnect
+  $input_pin connect $feed
+  puts [format "station clock: %s from %s, %.1f ps earlier" [$buffer getName] [$feed getName] $gain]
+}
+puts "station clock: [dict size $station_leaves] leaf buffers of station 1 moved up the tree, $moved_others other loads with them"
+
 # SMALL CLOCKS
 
 # A clock of a few registers can be left with no tree at all. Such a net gets
@@ -206,7 +271,6 @@ if {[info exists ::env(PRE_REPAIR_TIMING_TCL)]} {
   source $::env(PRE_REPAIR_TIMING_TCL)
 }
 repair_timing -setup -setup_margin $tree_setup_margin
-repair_timing -hold -hold_margin $hold_margin
 
 # DETAILED PLACEMENT
 

@@ -26,6 +26,10 @@ set_propagated_clock [all_clocks]
 
 set setup_slack [expr {1e12 * [sta::worst_slack_scene $slow_scene max]}]
 set hold_slack  [expr {1e12 * [sta::worst_slack_scene $fast_scene min]}]
+tighten_port_holds $port_hold_margin
+set port_hold_slack [expr {1e12 * [sta::worst_slack_scene $fast_scene min] + $port_hold_margin}]
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 
 # Slew and load limits are counted and repaired with the case analysis holds
 # lifted, so that the scan_en tree is judged as well. The constraints are
@@ -39,7 +43,9 @@ set limit_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_v
 puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d slew and load violations" \
   $setup_slack $hold_slack $limit_count]
 
-set repair [expr {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || $limit_count > 0}]
+# Port paths are judged with their own margin on top.
+set repair [expr {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin
+                  || $port_hold_slack < $eco_hold_margin + $port_hold_margin || $limit_count > 0}]
 if {!$repair} {
   puts "eco: nothing to repair"
   read_sdc $::env(SDC_FILE)
@@ -73,6 +79,10 @@ if {$repair} {
 
   # EDITS
 
+  set station_run_nets [station_run_nets]
+  if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
+  }
   global_route -start_incremental
   repair_design
   read_sdc $::env(SDC_FILE)
@@ -81,7 +91,11 @@ if {$repair} {
     source $::env(PRE_REPAIR_TIMING_TCL)
   }
   repair_timing -setup -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin $eco_hold_margin
+  set hold_args [expr {[info exists ::env(HOLD_ARGS)] ? $::env(HOLD_ARGS) : ""}]
+  puts "port holds: [tighten_port_holds $port_hold_margin] port delays $port_hold_margin ps lower for hold repair"
+  repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_args
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
 
   # Cells that the edits left alone are locked, so that legalizing moves only
   # the new and resized ones.

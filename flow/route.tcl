@@ -15,6 +15,18 @@ define_scene fast -liberty $fast_libs
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 
+# STATION TO STATION RUN
+
+# The run keeps to the bus layer. The per-net layer setting is the router's
+# own, so it comes from a hook.
+set station_run_nets [station_run_nets]
+if {[llength $station_run_nets] == 0} {
+  error "station run: no net from the north fence to station 2 is kept from repair"
+}
+if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
+
 # GLOBAL ROUTE
 
 global_route -congestion_iterations $congestion_iterations -verbose \
@@ -33,7 +45,11 @@ if {[info exists ::env(PRE_REPAIR_TIMING_TCL)]} {
   source $::env(PRE_REPAIR_TIMING_TCL)
 }
 repair_timing -setup -setup_margin $tree_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+set hold_args [expr {[info exists ::env(HOLD_ARGS)] ? $::env(HOLD_ARGS) : ""}]
+puts "port holds: [tighten_port_holds $port_hold_margin] port delays $port_hold_margin ps lower for hold repair"
+repair_timing -hold -hold_margin $hold_margin {*}$hold_args
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_iterations $congestion_iterations

@@ -34,3 +34,38 @@ set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+
+# Nets from the north fence to station 2, which placement kept from repair
+proc station_run_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $::station_south [$inst getName]]} {
+      set net [[$inst findITerm D] getNet]
+      if {[$net isDoNotTouch]} {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  return $nets
+}
+
+# PORT HOLD MARGIN
+
+# Hold repair takes the ports' minimum delays lower by this margin, so that
+# port paths keep what flat timing at the chip may take from them. The delays
+# are read back from the constraints as the timer holds them, and the
+# constraints are read again after repair.
+proc tighten_port_holds {margin} {
+  set file $::results_dir/port_holds.sdc
+  write_sdc $file
+  set handle [open $file]
+  set count 0
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^set_(input|output)_delay (\S+) (.* -min .*)$} $line -> kind value rest]} {
+      eval [list set_${kind}_delay [expr {$value - $margin}]] $rest
+      incr count
+    }
+  }
+  close $handle
+  return $count
+}

@@ -272,6 +272,7 @@ if {[llength $ft_inputs] != $feedthrough_width || [llength $ft_outputs] != $feed
 }
 
 set station_flops [dict create 1 {} 2 {}]
+set bit_flops [dict create]
 set broken_bits 0
 foreach bterm $ft_inputs {
   set name     [$bterm getName]
@@ -309,6 +310,7 @@ foreach bterm $ft_inputs {
   }
   dict lappend station_flops 1 [lindex $flops 0]
   dict lappend station_flops 2 [lindex $flops 1]
+  dict set bit_flops $name $flops
 }
 
 # A station group is one pipeline stage in one region. The plan has exactly two,
@@ -371,6 +373,34 @@ foreach bterm $ft_inputs {
     fail "feedthrough pins $name and [lindex $output 0]: $input against $output"
   }
 }
+
+# Pin columns: the D pins of both station flops and the output pin that drives
+# the run lie under the bit's pins, nearer to its own track than to the next.
+set column_faults 0
+dict for {name flops} $bit_flops {
+  set x [lindex [pin_place [$block findBTerm $name]] 1]
+  lassign $flops first second
+  set pins [list [$first findITerm D] [$second findITerm D]]
+  foreach iterm [[[$second findITerm D] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend pins $iterm
+    }
+  }
+  foreach iterm $pins {
+    set offset [expr {[um [lindex [centre [$iterm getBBox]] 0]] - $x}]
+    if {abs($offset) > $feedthrough_pitch / 2} {
+      incr column_faults
+      if {$column_faults <= 5} {
+        fail [format "feedthrough %s: %s/%s lies %.3f um off the pin column" \
+          $name [plain [[$iterm getInst] getName]] [[$iterm getMTerm] getName] $offset]
+      }
+    }
+  }
+}
+if {$column_faults > 5} {
+  fail "feedthrough: $column_faults station pins off their pin columns in all"
+}
+puts "feedthrough: [dict size $bit_flops] bits checked in their pin columns, $column_faults pins off"
 
 # OBJECTS
 
