@@ -7,26 +7,36 @@ ROUTE_MK_INCLUDED := 1
 CTS_DB       := $(PNR_DIR)/4_cts.odb
 ROUTE_DB     := $(PNR_DIR)/5_route.odb
 ECO_DB       := $(PNR_DIR)/7_eco.odb
+VT_DB        := $(PNR_DIR)/8_vt.odb
 FINAL_DB     := $(PNR_DIR)/6_final.odb
 FINAL_GDS    := $(PNR_DIR)/6_final.gds
 VIEWS_DIR    := $(BUILD)/views
 ECO          ?= 1
+VT           ?= 1
 
 # The tree builder spends skew on data paths unless -max_skew bounds it, and
 # the port registers must stay within 41.7 ps of the mean arrival. Register
 # clock pins aim at 60 ps of slew at the slow corner, well inside the 60 ps
 # limit at the typical one.
 CTS_ARGS     := -max_skew 25 -max_slew 60
-ROUTE_ENV    := $(PNR_ENV) CTS_ARGS="$(CTS_ARGS)"
-STAGE_SETUP  := $(PNR_SETUP) $(PNR_HOOK) flow/report.tcl
 
-FINISH_INPUT := $(if $(filter 1,$(ECO)),$(ECO_DB),$(ROUTE_DB))
+# Hold repair pads only the ends that miss its margin. By default it also pads
+# ends that meet hold narrowly, which took four buffers an end on scan paths
+# that met hold by 15 to 35 ps once routed.
+HOLD_ARGS    := -hold_missed_only
+ROUTE_HOOK   := tools/pnr_layers.tcl
+ROUTE_ENV    := $(PNR_ENV) CTS_ARGS="$(CTS_ARGS)" HOLD_ARGS="$(HOLD_ARGS)" PRE_GLOBAL_ROUTE_TCL=$(ROUTE_HOOK)
+STAGE_SETUP  := $(PNR_SETUP) $(PNR_HOOK) $(ROUTE_HOOK) flow/report.tcl
 
-.PHONY: cts route eco finish gds views check-clock
+VT_INPUT     := $(if $(filter 1,$(ECO)),$(ECO_DB),$(ROUTE_DB))
+FINISH_INPUT := $(if $(filter 1,$(VT)),$(VT_DB),$(VT_INPUT))
+
+.PHONY: cts route eco vt finish gds views check-clock
 
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
 eco: $(ECO_DB)
+vt: $(VT_DB)
 finish: $(FINAL_DB)
 gds: $(FINAL_GDS)
 views: $(VIEWS_DIR)/$(TOP).lef
@@ -34,7 +44,7 @@ views: $(VIEWS_DIR)/$(TOP).lef
 $(CTS_DB): $(PLACE_DB) $(STAGE_SETUP) flow/cts.tcl tools/route.mk
 	$(ROUTE_ENV) INPUT_DB=$(PLACE_DB) laypnr -exit flow/cts.tcl > $(PNR_DIR)/4_cts.log 2>&1 \
 	  || { tail -n 30 $(PNR_DIR)/4_cts.log; exit 1; }
-	@grep -E '^(macro clock:.*pins|small clock|check_placement|figure)' $(PNR_DIR)/4_cts.log
+	@grep -E '^(macro clock:.*pins|station clock:.*moved|small clock|check_placement|figure)' $(PNR_DIR)/4_cts.log
 
 $(ROUTE_DB): $(CTS_DB) $(STAGE_SETUP) flow/route.tcl
 	$(ROUTE_ENV) INPUT_DB=$(CTS_DB) laypnr -exit flow/route.tcl > $(PNR_DIR)/5_route.log 2>&1 \
@@ -45,6 +55,22 @@ $(ECO_DB): $(ROUTE_DB) $(STAGE_SETUP) flow/eco.tcl
 	$(ROUTE_ENV) INPUT_DB=$(ROUTE_DB) laypnr -exit flow/eco.tcl > $(PNR_DIR)/7_eco.log 2>&1 \
 	  || { tail -n 30 $(PNR_DIR)/7_eco.log; exit 1; }
 	@grep -E '^(eco:|figure)' $(PNR_DIR)/7_eco.log
+
+# Threshold recovery on the routed database. Cells move up at the slow
+# corner, and hold is then checked at the fast one, each corner in a session
+# of its own. Setup and leakage at the slow corner are reported before and after.
+VT_LOGS      := $(PNR_DIR)/8_vt_slow_before.log $(PNR_DIR)/8_vt.log $(PNR_DIR)/8_vt_hold.log $(PNR_DIR)/8_vt_slow.log
+
+$(VT_DB): $(VT_INPUT) $(STAGE_SETUP) flow/vt.tcl flow/vt_hold.tcl flow/swap.tcl flow/slow_report.tcl
+	$(PNR_ENV) INPUT_DB=$(VT_INPUT) laypnr -exit flow/slow_report.tcl > $(PNR_DIR)/8_vt_slow_before.log 2>&1 \
+	  || { tail -n 30 $(PNR_DIR)/8_vt_slow_before.log; exit 1; }
+	$(PNR_ENV) INPUT_DB=$(VT_INPUT) laypnr -exit flow/vt.tcl > $(PNR_DIR)/8_vt.log 2>&1 \
+	  || { tail -n 30 $(PNR_DIR)/8_vt.log; exit 1; }
+	$(PNR_ENV) INPUT_DB=$(VT_INPUT) laypnr -exit flow/vt_hold.tcl > $(PNR_DIR)/8_vt_hold.log 2>&1 \
+	  || { tail -n 30 $(PNR_DIR)/8_vt_hold.log; exit 1; }
+	$(PNR_ENV) INPUT_DB=$@ laypnr -exit flow/slow_report.tcl > $(PNR_DIR)/8_vt_slow.log 2>&1 \
+	  || { tail -n 30 $(PNR_DIR)/8_vt_slow.log; exit 1; }
+	@grep -hE '^(vt:|figure)' $(VT_LOGS)
 
 $(FINAL_DB): $(FINISH_INPUT) $(STAGE_SETUP) flow/finish.tcl
 	$(ROUTE_ENV) INPUT_DB=$(FINISH_INPUT) laypnr -exit flow/finish.tcl > $(PNR_DIR)/6_final.log 2>&1 \
