@@ -88,7 +88,7 @@ ci-equivalence: ci-flow
 # run and the project's own checks.
 signoff: gds views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(CI_OUT)/$(TOP)
-	$(MAKE) check-floorplan check-clock equivalence check-scan check-reset bus-plan port-budget check-views
+	$(MAKE) check-floorplan check-clock equivalence check-scan check-reset bus-plan port-budget check-views census
 	tclsh scripts/slvt_share.tcl $(PNR_DIR)/6_final.v
 
 # BUS PLAN
