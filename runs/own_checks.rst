@@ -62,11 +62,40 @@ made under ``build/bad/`` and are not kept.
 * ``scripts/check_floorplan.tcl``, settings item, reads the fixed outline:
   on R5's placement 12 of 12 items pass.
 
-The same checks pass on the good inputs: every bus segment positive, the scan shift ``SCAN PASS: 16
-chains, 1107 cycles shifted``, the reset check ``RESET X PASS: 406 clk and
-32 pclk cycles``, the floorplan check 12 of 12
-items, SLVT 6.0% of the synthesized cells, and the equivalence proofs of the
-synthesized, placed and routed netlists (about 20 s each).
+Release 1.1 added these checks, each seen to fail once:
+
+* ``scripts/repair_census.tcl`` with a DEF path that does not exist: exit 1,
+  ``FAIL input /tmp/none.def does not exist``. The census is a count, not a
+  bound; its totals are read against the targets in run R8.
+* The pin-column check of ``scripts/bus_plan.tcl`` with
+  ``station2_data[5]`` moved 0.54 um in a copy of the DEF: exit 1, with the
+  bit named as off its column. On R8, ``300 bits checked in their pin
+  columns, 0 pins off``.
+* The station-column placement of ``flow/place.tcl`` stops with an error when
+  a bit has no run from the north fence, no ``ft_in_`` pin ahead of it or no
+  room in its column; the first version of the placement stopped on a tap
+  cell in a driver's row, which the search of rows above now steps over.
+* The threshold recovery stage (``flow/vt.tcl``, ``flow/vt_hold.tcl``): its
+  compare of master shapes, run with the threshold implant layers included,
+  flagged all 424 pairs as different; its port-hold compare flagged 8 port
+  endpoints that lost 0.05 to 0.3 ps and took the moves back; its slew and
+  load count found 8 new violations on the ``scan_en`` tree in a first
+  version and took the drivers back; and the setup take-back fired in every
+  late batch.
+* ``scripts/slvt_share.tcl`` with the release 1.1 bound of 12% on the
+  routed DEF before threshold recovery: exit 1, ``FAIL: SLVT share 16.5% is
+  above 12%``.
+
+The same checks pass on the good inputs: every bus segment positive, the
+scan shift ``SCAN PASS: 16 chains, 1107 cycles shifted``, the reset check
+``RESET X PASS: 406 clk and 32 pclk cycles``, the floorplan check 12 of 12
+items, SLVT 7.7% of the synthesized and 3.2% of the routed cells of release
+1.1, and the equivalence proofs of the synthesized and routed netlists (about
+25 s each).
+
+A known gap of the scan shift: a chain shortened by moving an SI pin to the
+output of a later flop of the same chain still passes (932 flops), because
+the check takes each chain's length from the netlist it shifts.
 
 Hand-off views
 --------------
