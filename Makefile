@@ -142,18 +142,6 @@ check-views: views
 	@CHECK_DIR=$(VIEWS_CHECK_DIR) tclsh scripts/check_views.tcl > $(VIEWS_CHECK_DIR)/check_views.log; \
 	  status=$$?; cat $(VIEWS_CHECK_DIR)/check_views.log; exit $$status
 
-# REPAIR CENSUS
-# Hold and rebuffer cells of the routed block, counted by the start and end
-# of the chain each one stands in.
-CENSUS_DIR := $(BUILD)/census
-
-census: $(FINAL_DB)
-	@mkdir -p $(CENSUS_DIR)
-	INPUT_DEF=$(PNR_DIR)/6_final.def CENSUS_CSV=$(CENSUS_DIR)/census.csv \
-	  openroad -no_init -no_splash -threads 4 -exit scripts/repair_census.tcl > $(CENSUS_DIR)/census.log 2>&1 \
-	  || { tail -n 20 $(CENSUS_DIR)/census.log; exit 1; }
-	@grep -E '^(census|FAIL)' $(CENSUS_DIR)/census.log
-
 # STATIC DROP MAP
 # OpenROAD's power-grid analysis on the placed database, with the bump
 # grid of the feed model and the specification's macro power, drawn per rail.
