@@ -185,7 +185,7 @@ set station_clock_lead 50               ;# ps at the slow corner, station 1 ahea
 set small_clock_limit  10               ;# registers; a clock this small is buffered by hand
 set small_clock_buffer BUFx4_ASAP7_75t_SL
 set hold_margin        -8               ;# ps at global route, where hold reads worse than extracted
-set port_hold_margin   5                ;# ps more on port paths, for flat timing at the chip
+set port_hold_margin   3                ;# ps more on port paths, for flat timing at the chip
 
 # Placement estimates read up to 120 ps better than global routes on the long
 # nets from the L2 macros' outputs, so repair after the tree keeps a margin.
@@ -209,7 +209,8 @@ set m9_resistance         8.9e-3
 # ECO
 
 set eco_setup_margin      0             ;# ps, on extracted wires
-set eco_hold_margin       3             ;# ps, on extracted wires
+set eco_hold_margin       5             ;# ps, on extracted wires; sign-off read 3 ps less on a scan path
+set port_buffer_cell      BUFx3_ASAP7_75t_SL
 
 # THRESHOLD RECOVERY
 

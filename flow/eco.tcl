@@ -43,9 +43,34 @@ set limit_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_v
 puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d slew and load violations" \
   $setup_slack $hold_slack $limit_count]
 
+# PORTS WITHOUT A BUFFER
+
+# Logic that repair rebuilt can land on a port's net beside its buffer, so
+# that the port meets logic directly. Such a port gets a buffer of its own.
+proc unbuffered_ports {block} {
+  set names {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set side [expr {[$bterm getIoType] eq "INPUT" ? "isInputSignal" : "isOutputSignal"}]
+    foreach iterm [$net getITerms] {
+      if {[$iterm $side] && ![regexp {^(BUF|INV|TIE)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  return $names
+}
+set unbuffered [unbuffered_ports $block]
+puts "eco: [llength $unbuffered] ports meet logic with no buffer: $unbuffered"
+
 # Port paths are judged with their own margin on top.
 set repair [expr {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin
-                  || $port_hold_slack < $eco_hold_margin + $port_hold_margin || $limit_count > 0}]
+                  || $port_hold_slack < $eco_hold_margin + $port_hold_margin || $limit_count > 0
+                  || [llength $unbuffered] > 0}]
 if {!$repair} {
   puts "eco: nothing to repair"
   read_sdc $::env(SDC_FILE)
@@ -84,6 +109,16 @@ if {$repair} {
     source $::env(PRE_GLOBAL_ROUTE_TCL)
   }
   global_route -start_incremental
+  foreach name $unbuffered {
+    set bterm [$block findBTerm $name]
+    set box [$bterm getBBox]
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell $port_buffer_cell \
+      -buffer_name port_buffer -net_name port_net \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    foreach iterm [[$bterm getNet] getITerms] {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
   repair_design
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]

@@ -93,36 +93,45 @@ foreach name $mismatched {
 # CANDIDATES
 
 # Clock buffers, clock gates, the macro clock buffers and every register keep
-# their threshold, so insertion delays and port skew stay as routed.
+# their threshold, so insertion delays and port skew stay as routed. So do the
+# drivers of nets kept from repair (the feedthrough's station-to-station run):
+# nothing can buffer such a net, and the slew at its end is the sign-off
+# timer's to judge. On one of them a move from SLVT to LVT read 329 ps against
+# the 320 ps limit in sign-off while the router's timer read it within.
 set candidates [dict create]
 set kept_clock 0
+set kept_runs 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![dict exists $higher [$master getName]] || [$master isSequential] || [$inst isDoNotTouch]} {
     continue
   }
   set outputs {}
-  set clock 0
+  set kept ""
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
       continue
     }
     set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
     if {[[$iterm getNet] getSigType] eq "CLOCK" || [llength [get_property $pin clocks]] > 0} {
-      set clock 1
+      set kept clock
+      break
+    }
+    if {[$iterm isOutputSignal] && [[$iterm getNet] isDoNotTouch]} {
+      set kept run
       break
     }
     if {[$iterm isOutputSignal]} {
       lappend outputs $pin
     }
   }
-  if {$clock} {
-    incr kept_clock
-    continue
+  switch $kept {
+    clock   { incr kept_clock }
+    run     { incr kept_runs }
+    default { dict set candidates [$inst getName] $outputs }
   }
-  dict set candidates [$inst getName] $outputs
 }
-puts "vt: [dict size $candidates] logic cells can move up, $kept_clock clock network cells kept"
+puts "vt: [dict size $candidates] logic cells can move up, $kept_clock clock network cells and $kept_runs drivers of kept nets stay"
 
 # Worst setup slack through a cell's outputs, in ps
 proc cell_slack {outputs} {
