@@ -162,13 +162,14 @@ puts "macro clock: [expr {[llength $macro_clock_nets] / 2}] pins on the register
 # The north feedthrough pins have no minimum input delay, and the early
 # reference edge against a late station clock left every bit about 30 ps short
 # of hold at the fast corner. The leaf buffers of station 1 are fed from higher
-# up the tree, so that its flops are clocked ahead of the other port registers
-# but within the 41.7 ps port skew. The run to station 2 has 200 ps of setup
-# to give.
-proc closest_upstream_net {net lead} {
+# up the tree, so that its flops are clocked ahead of the other port registers.
+# Each leaf goes up as far as it can without coming more than
+# station_clock_offset ahead of the registers' mean arrival at SS, which keeps
+# it inside the 41.7 ps port skew. A fixed lead of 50 ps took station 1 to
+# 51.6 ps ahead in one tree. The run to station 2 has 400 ps of setup to give.
+proc farthest_upstream_net {net most} {
   set start [driver_arrival $net]
   set best $net
-  set best_error $lead
   while {1} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![is_buffer [[$driver getInst] getMaster]]} {
@@ -183,15 +184,24 @@ proc closest_upstream_net {net lead} {
       return $best
     }
     set net $input
-    set error [expr {abs($start - [driver_arrival $net] - $lead)}]
-    if {$error < $best_error} {
-      set best $net
-      set best_error $error
-    } else {
+    if {$start - [driver_arrival $net] > $most} {
       return $best
+    }
+    set best $net
+  }
+}
+
+set arrivals {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isSequential] && ![$master isBlock] && [$inst findITerm D] ne "NULL"} {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+      lappend arrivals [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
     }
   }
 }
+set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 
 set station_leaves {}
 foreach inst [$block getInsts] {
@@ -200,13 +210,19 @@ foreach inst [$block getInsts] {
     dict set station_leaves [$leaf getName] $leaf
   }
 }
+set moved 0
 set moved_others 0
 foreach leaf [dict values $station_leaves] {
+  set latest 0
   foreach iterm [$leaf getITerms] {
-    if {[$iterm isInputSignal] && ![regexp $station_north [[$iterm getInst] getName]]} {
-      incr moved_others
+    if {![$iterm isInputSignal]} {
+      continue
     }
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
   }
+  set earliest_allowed [expr {$register_mean - $station_clock_offset}]
+  set most [expr {min($station_clock_lead, $latest - $earliest_allowed)}]
   set buffer [[$leaf getFirstOutput] getInst]
   foreach iterm [$buffer getITerms] {
     if {[$iterm isInputSignal]} {
@@ -214,13 +230,50 @@ foreach leaf [dict values $station_leaves] {
     }
   }
   set input [$input_pin getNet]
-  set feed [closest_upstream_net $input $station_clock_lead]
-  set gain [expr {[driver_arrival $input] - [driver_arrival $feed]}]
-  $input_pin disconnect
-  $input_pin connect $feed
-  puts [format "station clock: %s from %s, %.1f ps earlier" [$buffer getName] [$feed getName] $gain]
+  set input_arrival [driver_arrival $input]
+  set feed [farthest_upstream_net $input $most]
+
+  # Where the next net up is already too far ahead, the leaf is fed from it
+  # through delay buffers until it comes back within the bound.
+  if {$feed eq $input && $most > $station_clock_least} {
+    set driver [[$input getFirstOutput] getInst]
+    if {[is_buffer [$driver getMaster]]} {
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          set feed [$iterm getNet]
+        }
+      }
+    }
+  }
+  set padding 0
+  if {$feed ne $input} {
+    $input_pin disconnect
+    $input_pin connect $feed
+    lassign [$input_pin getAvgXY] found pin_x pin_y
+    for {set padding 0} {$padding < 3} {incr padding} {
+      estimate_parasitics -placement
+      set now [get_property [get_pins [$buffer getName]/[[$input_pin getMTerm] getName]] arrival_max_rise]
+      if {$input_arrival - $now <= $most} {
+        break
+      }
+      insert_buffer -buffer_cell $station_delay_buffer -load_pins [get_pins [$buffer getName]/[[$input_pin getMTerm] getName]] \
+        -buffer_name clkbuf_station -net_name clknet_station \
+        -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+    }
+    incr moved
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isInputSignal] && ![regexp $station_north [[$iterm getInst] getName]]} {
+        incr moved_others
+      }
+    }
+  }
+  estimate_parasitics -placement
+  set gain [expr {$input_arrival - [get_property [get_pins [$buffer getName]/[[$input_pin getMTerm] getName]] arrival_max_rise]}]
+  puts [format "station clock: %s from %s through %d delay buffers, %.1f ps earlier, at most %.1f" \
+    [$buffer getName] [$feed getName] $padding $gain $most]
 }
-puts "station clock: [dict size $station_leaves] leaf buffers of station 1 moved up the tree, $moved_others other loads with them"
+puts [format "station clock: %d of %d leaf buffers of station 1 moved up the tree, %d other loads with them, register mean %.1f ps" \
+  $moved [dict size $station_leaves] $moved_others $register_mean]
 
 # SMALL CLOCKS
 
