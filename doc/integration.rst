@@ -8,9 +8,9 @@ layer over the block to the chip's router. What the ports do is specified in
 *Axbridge-TLB interface*, and the floorplan behind these notes in
 *Axbridge-TLB specification*, section "Floorplan".
 
-The measured figures below come from the layout of release 1.1, run R9
-(built by ``make signoff`` from a clean checkout; run R8 built the same layout
-from commit ``fc70161``), with the feedthrough bits in ten groups between power
+The measured figures below come from the layout of release 1.1, run R10
+(built by ``make signoff`` from a clean checkout of commit ``20be346``; run R8
+built the same layout), with the feedthrough bits in ten groups between power
 straps and each bit's stations in its pins' column. Each table names the file
 or the command it was read from.
 
@@ -56,19 +56,17 @@ the rising edge:
 =========  ========================  ========================
 clock      SS, 0.63 V, 100 C (ps)    FF, 0.77 V, 0 C (ps)
 =========  ========================  ========================
-``clk``    255.9 to 337.5            169.3 to 229.7
-``pclk``   107.0 to 116.5            66.9 to 73.9
+``clk``    254.9 to 332.2            165.7 to 215.7
+``pclk``   42.7 to 46.4              29.9 to 32.1
 =========  ========================  ========================
 
 The first figure is the earliest clock pin in the block and the second the
-latest. The views hold the full table against input slew (at 317 ps the
-latest ``clk`` pin at SS is 357.1 ps). The port budgets below count from the
+latest. The views hold the full table against input slew (at 318 ps the
+latest ``clk`` pin at SS is 352.3 ps). The port budgets below count from the
 clock's arrival at the register nearest the mean, which ``make port-budget``
-reads as 339.4 ps for ``clk`` and 128.8 ps for ``pclk`` at SS, and 187.4 ps and
-69.1 ps at FF. These include the ``BUFx4_ASAP7_75t_R`` that drives the clock
-pin in the SDC, which the views leave out. Against release 1.0 the ``clk``
-tree is about 25 ps later at SS and the ``pclk`` tree about 60 ps later,
-because the enables of both domains now drive clock gates.
+reads as 338.8 ps for ``clk`` and 62.1 ps for ``pclk`` at SS, and 184.3 ps and
+32.4 ps at FF. These include the ``BUFx4_ASAP7_75t_R`` that drives the clock
+pin in the SDC, which the views leave out.
 
 Clock plan
 ----------
@@ -80,35 +78,33 @@ skew, and three rules set arrivals on purpose (``flow/cts.tcl``):
   nearest register leaf, each through its own ``BUFx6f_ASAP7_75t_SL``. The
   macros need 50 ps of hold at their inputs, and the macro input registers
   have over 400 ps of setup to give.
-* Station 1 of the feedthrough is fed about 50 ps ahead of its leaves at SS,
-  so that the north pins, which have no minimum input delay, need about one
-  hold buffer a bit. The run to station 2 has over 400 ps of setup to give.
-* Clock gates stand in front of the L1 entries (80, from the RTL) and of
-  every set of eight or more register bits that share an enable (273, from
-  synthesis, over 2,102 bits: 966 in the miss queue, 719 in the walk
-  sequencer, 162 in the token sequencer, 100 in the L2 TLB, 76 in the APB
-  bridge, 64 in the configuration registers and 15 in the return check).
-  Their test enable is ``scan_en``, so every register shifts in scan mode.
+* Station 1 of the feedthrough is fed from higher up the tree, as far as it
+  can go without coming more than 28 ps before the registers' mean arrival at
+  SS, so that the north pins, which have no minimum input delay, need fewer
+  hold buffers. The run to station 2 has over 400 ps of setup to give.
+* Clock gates stand in front of the 80 L1 entries (``clock_gate`` in the
+  RTL), with ``scan_en`` on their test enable, so every register shifts in
+  scan mode.
 
 The project's clock report (``make check-clock``) puts the port registers
 within these offsets of their mean arrival, against the 41.7 ps that the
 specification allows:
 
-=======  ==========================  ===============================
+=======  ==========================  ====================================
 corner   worst port register (ps)    register
-=======  ==========================  ===============================
-SS       -34.0                       ``u_feedthrough.station1_data[100]``
-TT       -24.1                       ``u_feedthrough.station1_data[100]``
-FF       -19.0                       ``u_feedthrough.station1_data[100]``
-=======  ==========================  ===============================
+=======  ==========================  ====================================
+SS       -38.0                       ``u_feedthrough.station1_ctrl[0]``
+TT       -27.0                       ``u_feedthrough.station1_ctrl[0]``
+FF       -20.8                       ``u_feedthrough.station1_ctrl[0]``
+=======  ==========================  ====================================
 
 Station 1 is the nearest to the limit. A chip that delays the north pins'
 data by more than the port budget's minimum of 0 gains hold there; one that
 moves the block's clock pin relative to its neighbours must keep the 41.7 ps.
 
-Hold at the ports is repaired with 5 ps more margin than inside the block,
-so every port register has at least +7 ps of hold at FF in the block's own
-timing (table below). Flat timing at the chip may read hold 4 to 6 ps worse
+Hold at the ports is repaired to 8 ps on extracted wires, 3 ps more than
+inside the block, so every port register has at least +7.0 ps of hold at FF in
+the block's own timing (table below). Flat timing at the chip may read hold 4 to 6 ps worse
 than the block alone, and the block leaves that much to it; the chip should
 keep its own hold margin at the block's pins beyond that.
 
@@ -203,31 +199,32 @@ uncertainty and the port register's clock offset from the mean arrival.
 group                ports  clock  outside  share    setup slack  used by     hold slack
                                    (ps)     (ps)     SS (ps)      block (ps)  FF (ps)
 ===================  =====  =====  =======  =======  ===========  ==========  ==========
-AGU requests         177    clk    300      533.3    +249.5       283.8       +7.8
-AGU responses        264    clk    330      503.3    +51.6        451.7       +57.3
-data cache in        204    clk    375      458.3    +14.8        443.5       +10.9
-data cache out       131    clk    375      458.3    +52.6        405.7       +48.2
-walker in            141    clk    450      383.3    +98.3        285.0       +9.5
-walker out           50     clk    450      383.3    +111.2       272.1       +44.9
-feedthrough in       300    clk    300      533.3    +235.8       297.5       +7.3
-feedthrough out      300    clk    300      533.3    +104.8       428.5       +65.4
-``rst_n``            1      clk    300      533.3    +293.2       240.1       +16.1
-core scan in         15     clk    300      533.3    +14.4        518.9       +9.7
-core scan out        15     clk    300      533.3    +72.3        461.0       +72.4
-APB in               47     pclk   4,000    6,000    +5,655.2     344.8       +9.8
-APB out              34     pclk   4,000    6,000    +5,674.4     325.6       +59.9
-``presetn``          1      pclk   4,000    6,000    +5,827.6     172.4       +15.4
-``scan_in[15]``      1      pclk   4,000    6,000    +5,840.4     159.6       +11.3
-``scan_out[15]``     1      pclk   4,000    6,000    +5,742.5     257.5       +82.6
+AGU requests         177    clk    300      533.3    +289.1       244.2       +7.0
+AGU responses        264    clk    330      503.3    +52.5        450.8       +49.4
+data cache in        204    clk    375      458.3    +15.4        442.9       +9.0
+data cache out       131    clk    375      458.3    +53.2        405.1       +34.8
+walker in            141    clk    450      383.3    +14.7        368.6       +11.4
+walker out           50     clk    450      383.3    +73.1        310.2       +60.2
+feedthrough in       300    clk    300      533.3    +291.1       242.2       +7.9
+feedthrough out      300    clk    300      533.3    +99.7        433.6       +57.6
+``rst_n``            1      clk    300      533.3    +286.8       246.5       +17.4
+core scan in         15     clk    300      533.3    +60.8        472.5       +12.9
+core scan out        15     clk    300      533.3    +61.9        471.4       +92.8
+APB in               47     pclk   4,000    6,000    +5,395.4     604.6       +8.5
+APB out              34     pclk   4,000    6,000    +5,665.8     334.2       +61.6
+``presetn``          1      pclk   4,000    6,000    +5,852.9     147.1       +11.4
+``scan_in[15]``      1      pclk   4,000    6,000    +5,839.3     160.7       +19.4
+``scan_out[15]``     1      pclk   4,000    6,000    +5,756.6     243.4       +79.7
 ===================  =====  =====  =======  =======  ===========  ==========  ==========
 
-The tightest setup is on the scan inputs of ``clk`` (+14.4 ps) and the
-data-cache response (``dc_resp_rdata``, +14.8 ps), which the threshold
-recovery stage leaves at its 15 ps margin. The thinnest hold is +7.3 ps on the
-feedthrough inputs (``ft_in_data[202]``) and +7.8 ps on the AGU requests, so
-the chip's earliest data at those pins may come at most that much before the
-clock's arrival at the reference register. The shift mode is not part of this
-table; its 4 ns budgets pass in the sign-off slack check of run R9.
+The tightest setup is on the walker response valid (``ptw_resp_valid``,
++14.7 ps) and the data-cache response (``dc_resp_rdata``, +15.4 ps), which
+the threshold recovery stage leaves at its 15 ps margin. The thinnest hold is
++7.0 ps on the AGU requests (``agu1_vaddr[18]``) and +7.9 ps on the
+feedthrough inputs, so the chip's earliest data at those pins may come at
+most that much before the clock's arrival at the reference register. The
+shift mode is not part of this table; its 4 ns budgets pass in the sign-off
+slack check of run R10.
 
 Pins
 ----

@@ -466,9 +466,7 @@ cells after placement              (not taken)            78,008
 The 64-entry count comes from the trial synthesis of the working RTL before
 it was committed, the 80-entry one from run I1. Scan, clock tree, hold
 buffers and fill add the rest in layout (89,501 cells routed in release 1.0).
-Release 1.1 synthesizes the same RTL with clock gates in place of the hold
-multiplexers of 2,102 register bits (62,925 cells) and routes 76,597 cells
-(run R8).
+Release 1.1 routes 81,553 cells from the same netlist (run R8).
 
 From west to east the core holds:
 
@@ -598,10 +596,7 @@ ahead of its own leaves, so that the north pins, whose minimum input delay is
 0, need few hold buffers; it stays inside the 41.7 ps.
 
 The L1 entries are clock-gated through ``clock_gate``, whose test enable is
-``scan_en``. The L1 valid bits are outside the gated groups. Synthesis gates
-every other set of eight or more register bits that share an enable (273
-gates over 2,102 bits, mostly the miss-queue and walk-cache entries), and the
-scan swap puts their test enables on ``scan_en`` too. The feedthrough stations are never
+``scan_en``. The L1 valid bits are outside the gated groups. The feedthrough stations are never
 clock-gated, because a station gated on ``ctrl`` would hold old data while
 ``ctrl`` is idle and break the two-cycle latency. Macro chip enables are forced
 low while ``scan_en`` is high.

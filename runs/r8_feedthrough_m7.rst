@@ -45,7 +45,7 @@ run    M2    M3     M4    M5      M6    M7      total   M7 share
 =====  ====  =====  ====  ======  ====  ======  ======  ========
 R6     343   1,888  632   23,046  683   30,219  56,810  53%
 T6     307   527    412   217     524   52,471  54,458  96.4%
-R8     275   516    145   134     368   52,384  53,821  97.3%
+R8     358   534    344   136     632   52,363  54,368  96.3%
 =====  ====  =====  ====  ======  ====  ======  ======  ========
 
 T6 is the column placement on the release 1.0 flow otherwise (three trials,
@@ -59,11 +59,13 @@ In R8 (the layout of this release, with station 1 clocked ahead,
 the bus plan reads, from ``build/bus_plan/feedthrough.rst``::
 
     feedthrough: 300 bits checked in their pin columns, 0 pins off
-    2    station 1 to station 2   300         +432.2            +29.6
-    2    none     288        1               288 INVx13_R ...
+    2    station 1 to station 2   300         +459.3            +50.6
+    2    none     290        3               288 INVx13_R, 2 INVx1_R ...
 
-The 288 inverters are the run's drivers behind station 1, one on each data
-and ECC bit, and not repeaters on the run.
+The 288 ``INVx13`` are the run's drivers behind station 1, one on each data
+and ECC bit, and not repeaters on the run. The two ``INVx1`` stand on one
+bit's short net from its station 1 flop to its driver, in the north fence;
+every run net still has only its driver and its station 2 flop.
 
 In T6 the north pin segment needed more hold buffers (2,039 against 1,706)
 and lost setup on the clock tree stage by about 18 ps, because the barred

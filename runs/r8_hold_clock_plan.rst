@@ -66,11 +66,18 @@ Fix
   after each repair.
 * Station 1 ahead of the port registers (``flow/cts.tcl``, section "Station 1
   ahead of the port registers"). The leaf buffers that clock station 1, found
-  by the station's instance names, are fed from the tree net nearest to
-  50 ps (``station_clock_lead``) above their own input. Station 1 then sits
-  about 20 ps before the mean of the port registers at SS, inside the 41.7 ps
-  port skew. Its cost is setup on the north pin segment, which had +217.3 ps,
-  and the run to station 2 gains the same.
+  by the station's instance names, are fed from higher up the tree: each as
+  far up as it can go without coming more than 28 ps
+  (``station_clock_offset``) before the mean clock arrival of the registers at
+  SS, and at most 50 ps (``station_clock_lead``). Where the next tree net up
+  is already too far ahead, the leaf is fed from it through delay buffers
+  (``BUFx2_ASAP7_75t_SL``) until it is back within the bound. Its cost is
+  setup on the north pin segment, which had +217.3 ps, and the run to
+  station 2 gains the same. A first version took a fixed lead of about 50 ps;
+  in the tree without clock gates (``r8_area_power.rst``) that put station 1
+  51.6 ps ahead of the port registers' mean at SS in the own clock report,
+  over the 41.7 ps port skew, and the whole run on that layout was stopped
+  (``r9_r11_signoff.rst``).
 * The macro rule stays as it was: each macro is fed 60 ps ahead of its
   nearest register leaf. A lead of 90 ps was tried (T4c below) and saved 7
   hold cells, so it was not worth the setup of the address segment.
@@ -107,27 +114,34 @@ no pattern in the changes (``r8_area_power.rst``).
 Result
 ------
 
-In R8 (``make finish`` on commit ``fc70161``, with the station columns of
-``r8_feedthrough_m7.rst`` and the clock gates of ``r8_area_power.rst``):
+R8 is the layout of release 1.1, built by ``make finish`` on commit
+``20be346`` and again by the whole run R10 from a clean checkout
+(``r9_r11_signoff.rst``). It holds the station columns of
+``r8_feedthrough_m7.rst``, the ECO margins that R9 called for (5 ps of hold
+inside the block and 3 ps more at the ports) and the bounded station rule
+below.
 
 ============================================  =======  =======
 hold cells, by what they serve                R6       R8
 ============================================  =======  =======
-scan paths, register Q to the next SI pin     4,855    514
-north feedthrough pins to station 1           1,361    448
-registers to the L2 and walk-cache macros     886      387
-AGU inputs                                    505      551
-other register paths                          467      112
-walker inputs                                 338      314
-data-cache inputs                             95       238
-other inputs                                  2        55
-total                                         8,509    2,619
+scan paths, register Q to the next SI pin     4,855    1,129
+north feedthrough pins to station 1           1,361    663
+registers to the L2 and walk-cache macros     886      233
+AGU inputs                                    505      459
+other register paths                          467      389
+walker inputs                                 338      280
+data-cache inputs                             95       12
+other inputs                                  2        4
+total                                         8,509    3,169
 ============================================  =======  =======
 
-The target was at most 3,000. ``make census`` also counts 4,709 rebuffer
-cells, against 11,914 in R6 (``r8_area_power.rst``). The data-cache inputs gained hold
-cells: with 273 clock gates in the tree the token sequencer's
-registers, which take ``dc_resp_rdata``, are clocked later than before.
+The target was at most 3,000, and R8 misses it by 169 cells; the miss stays
+in ``signoff/pending``. Two changes that the sign-off runs called for cost
+the cells: the ECO's hold margin of 5 ps (R9), which pads more scan links
+than the 3 ps of the trials (1,129 against 514 to 1,034), and the bound on
+station 1's lead (R10's stop, below), which leaves the north pins 663 hold
+cells against 306 to 448 with the unbounded lead. ``make census`` also counts
+5,074 rebuffer cells, against 11,914 in R6 (``r8_area_power.rst``).
 
 Hold at FF on the port paths, from ``make port-budget`` (OpenROAD, FF
 libraries alone, ``6_final.def`` and ``6_final.spef``), against R6:
@@ -135,29 +149,29 @@ libraries alone, ``6_final.def`` and ``6_final.spef``), against R6:
 ===================  ==========  ==========
 group                R6 (ps)     R8 (ps)
 ===================  ==========  ==========
-AGU requests         +19.8       +7.8
-data cache in        +21.8       +10.9
-walker in            +20.8       +9.5
-feedthrough in       +32.3       +7.3
-``rst_n``            +34.3       +16.1
-core scan in         +25.2       +9.7
-APB in               +9.2        +9.8
-``presetn``          +11.1       +15.4
-``scan_in[15]``      +9.8        +11.3
-outputs, worst       +51.2       +44.9
+AGU requests         +19.8       +7.0
+data cache in        +21.8       +9.0
+walker in            +20.8       +11.4
+feedthrough in       +32.3       +7.9
+``rst_n``            +34.3       +17.4
+core scan in         +25.2       +12.9
+APB in               +9.2        +8.5
+``presetn``          +11.1       +11.4
+``scan_in[15]``      +9.8        +19.4
+outputs, worst       +51.2       +34.8
 ===================  ==========  ==========
 
-Every port register keeps at least +7.3 ps at FF (``ft_in_data[202]``), which
+Every port register keeps at least +7.0 ps at FF (``agu1_vaddr[18]``), which
 covers the 4 to 6 ps that flat timing at the chip may take. The inputs lost
-the surplus that the old repair left them; the APB inputs, which were the
-thinnest in R6, gained. The own clock report (``make check-clock``) puts
-station 1 at -34.0 ps from the mean of the 1,436 port registers at SS,
--24.1 ps at TT and -19.0 ps at FF, inside the 41.7 ps port skew.
+the surplus that the old repair left them. The own clock report
+(``make check-clock``) puts station 1 at -38.0 ps from the mean of the port
+registers at SS, -27.0 ps at TT and -20.8 ps at FF, inside the 41.7 ps port
+skew but close to it at SS.
 
 Setup cost of the station rule, from the bus plan's segment tables
-(``doc/bus_plan/feedthrough.rst``): the north pin segment has +235.8 ps at SS
+(``doc/bus_plan/feedthrough.rst``): the north pin segment has +291.1 ps at SS
 (R6 +217.3 ps; the station columns shortened its wires), and the run to
-station 2 has +432.2 ps of setup (R6 +410.6 ps) and +29.6 ps of hold
+station 2 has +459.3 ps of setup (R6 +410.6 ps) and +50.6 ps of hold
 (R6 +62.8 ps). The L2 macro address segment from the input registers to the
-macro pins keeps the 60 ps macro lead and has +438.4 ps of setup and +3.0 ps
+macro pins keeps the 60 ps macro lead and has +432.1 ps of setup and +4.7 ps
 of hold at the macro pins (R6 +396.4 ps and +16.6 ps, with 854 hold cells).

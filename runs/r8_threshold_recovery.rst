@@ -53,40 +53,48 @@ Results
 -------
 
 T5 is the stage on a copy of the R6 database, with a 10 ps margin; R8 is the
-new layout, where the stage runs in the flow with a 15 ps margin.
+layout of release 1.1, where the stage runs in the flow with a 15 ps margin.
 
 ==========================================  ========  ========  ==========  ==========
 figure                                      R6        T5        R8 before   R8 after
 ==========================================  ========  ========  ==========  ==========
-SLVT share of the routed cells              18.8%     3.6%      16.5%       3.2%
-cell leakage at SS (uW)                     1,736.7   852.7     1,915.5     997.2
+SLVT share of the routed cells              18.8%     3.6%      19.2%       4.0%
+cell leakage at SS (uW)                     1,736.7   852.7     1,651.9     832.3
 macro leakage at SS (uW)                    4,124.8   4,124.8   4,124.8     4,124.8
-setup at SS, slow corner alone (ps)         +55.2     +10.0     +59.7       +15.0
-hold at FF, fast corner alone (ps)          +9.1      +9.1      +3.0        +3.0
-port path hold at FF, fast corner (ps)      +9.1      +9.1      +6.2        +6.2
+setup at SS, slow corner alone (ps)         +55.2     +10.0     +48.0       +14.7
+hold at FF, fast corner alone (ps)          +9.1      +9.1      +4.7        +4.7
+port path hold at FF, fast corner (ps)      +9.1      +9.1      +8.5        +8.5
 router DRC, slew and load violations        0         0         0           0
 ==========================================  ========  ========  ==========  ==========
 
-In R8 the stage moved 10,201 cells up from SLVT and left 13,427 cells on RVT
-that were lower before; 23,615 logic cells were candidates and 1,767 clock
-network cells were kept. Excerpt of ``build/pnr/8_vt.log`` and
+In R8 the stage moved 12,364 cells up from SLVT and left 17,240 cells on RVT
+that were lower before; 31,332 logic cells were candidates, and 1,356 clock
+network cells and the 12 drivers of station-to-station runs that are not
+already RVT were kept. Excerpt of ``build/pnr/8_vt.log`` and
 ``8_vt_hold.log``::
 
     vt: 400 master pairs alike in size, pins and routing obstructions, 0 differ
-    vt: before, setup 59.7 ps, 0 slew and load violations
-    vt: 10201 cells moved up from SLVT, 13427 now RVT that were lower
-    vt: hold 3.0 ps, port path hold 6.2 ps, 0 of 1603 endpoints lower than before, 18 moves taken back
-    figure 8_vt cell_leakage_slow_uw 997.2
+    vt: before, setup 48.0 ps, 0 slew and load violations
+    vt: 31332 logic cells can move up, 1356 clock network cells and 12 drivers of kept nets stay
+    vt: 12364 cells moved up from SLVT, 17240 now RVT that were lower
+    vt: hold 4.7 ps, port path hold 8.5 ps, 0 of 1581 endpoints lower than before, 44 moves taken back
+    figure 8_vt cell_leakage_slow_uw 832.3
 
 The port path hold of this table is the router's timer with the fast corner
-alone; OpenROAD reads +7.3 ps on the same database, since the two
-timers take different reference registers for the port budgets
-(``tools/README.rst``).
+alone; OpenROAD reads +7.0 ps on the same database (``make port-budget``),
+since the two timers take different reference registers for the port
+budgets (``tools/README.rst``).
 
-Cell leakage at SS falls by 42.6% from R6 (1,736.7 to 997.2 uW; the target
+The drivers of the runs were not kept out in the first version of the stage.
+There it moved the ``NOR2x2`` that drives the run of ``ctrl[11]`` from SLVT
+to LVT, and sign-off read 329 ps of slew at the end of the run against the
+320 ps limit, where the router's timer read it within (run R9,
+``r9_r11_signoff.rst``).
+
+Cell leakage at SS falls by 52.1% from R6 (1,736.7 to 832.3 uW; the target
 is 30%). With the macros, whose typical-only views leak a fixed 4.1 mW at
-every corner, the block's leakage at SS falls by 12.6% (5,861.5 to
-5,122.0 uW). At TT, where the workload's power is read, the cells leak about
+every corner, the block's leakage at SS falls by 15.4% (5,861.5 to
+4,957.0 uW). At TT, where the workload's power is read, the cells leak about
 a tenth of a milliwatt, so the stage moves the sign-off power figure very
 little (``r8_area_power.rst``).
 
