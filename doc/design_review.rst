@@ -118,7 +118,7 @@ runs/.
        bits now sit in groups between the stacks and the middle columns' M7
        straps, and M8 and M9 run at a 5.4 um pitch.
      - sign-off IR check
-     - passed: 1.71% (VDD) and 2.33% (VSS), run R4b
+     - passed: 1.70% (VDD) and 2.33% (VSS), run R10
    * - R2-1
      - A load issued after an invalidation joins an older walk marked no-fill
        and returns the old frame, and later loads can keep joining it.

@@ -333,11 +333,11 @@ from the bump, and the drop in the package and the bumps is the chip's.
 ======  ===========  ===============================================================
 rail    limit        static drop of the block (sign-off ``ir`` check)
 ======  ===========  ===============================================================
-VDD     3%, 21 mV    1.71%, 12.0 mV, at the walk-cache macros (run R6)
-VSS     3%, 21 mV    2.31%, 16.2 mV, at the walk-cache macros (run R6)
+VDD     3%, 21 mV    1.70%, 11.9 mV, at the walk-cache macros (run R10)
+VSS     3%, 21 mV    2.33%, 16.3 mV, at the walk-cache macros (run R10)
 ======  ===========  ===============================================================
 
-The drop is analysed at the workload run's activity (193.6 mW in run R6).
+The drop is analysed at the workload run's activity (192.0 mW in run R10).
 Sign-off adds 1.6 mW for each ``sram_256x64`` and 0.9 mW for each
 ``sram_128x64`` (45.6 mW for the 32 macros) to each macro's own Liberty clock
 power, so the macros draw 153.1 mW, about twice what the specification
@@ -388,7 +388,7 @@ but the following figures remain estimates:
   and the walk cache, and so the slack of the buses that end at the macros;
 * the hold margin at the macro pins at FF;
 * the macro power (the view's own plus the stated 1.6 mW and 0.9 mW), the
-  workload power of run R6 (193.6 mW, 153.1 mW of it in the macros) and the
+  workload power of run R10 (192.0 mW, 153.1 mW of it in the macros) and the
   static drop that rests on it.
 
 The macros also have no layout, so DRC and LVS take them as black boxes.
