@@ -89,9 +89,9 @@ Release 1.1 added these checks, each seen to fail once:
 The same checks pass on the good inputs: every bus segment positive, the
 scan shift ``SCAN PASS: 16 chains, 1107 cycles shifted``, the reset check
 ``RESET X PASS: 406 clk and 32 pclk cycles``, the floorplan check 12 of 12
-items, SLVT 7.7% of the synthesized and 3.2% of the routed cells of release
-1.1, and the equivalence proofs of the synthesized and routed netlists (about
-25 s each).
+items, SLVT 6.0% of the synthesized and 4.0% of the routed cells of release
+1.1 (run R10), and the equivalence proofs of the synthesized and routed
+netlists (about 25 s each).
 
 A known gap of the scan shift: a chain shortened by moving an SI pin to the
 output of a later flop of the same chain still passes (932 flops), because
