@@ -9,7 +9,9 @@ routed runs are the flow's own figures after routing; sign-off's are in the
 records. Overflow is global routing's count of tracks over the capacity
 left by the 25% layer adjustment; every such edge still had free tracks,
 and detailed routing ended with 0 violations each time. The way-strip and
-merge trials of R5 are in its record.
+merge trials of R5 are in its record. The trials T4 to T7 of release 1.1 ran
+in scratch checkouts from synthesis on; their ranges and each trial's figures
+are in the records of R8, the layout of release 1.1.
 
 =====  ==========  ================  =========  =========  ==========  ========  =====  ==========  ===========================
 run    commit      stage reached     WNS (ps)   TNS (ps)   hold (ps)   overflow  DRC    area (um2)  record
@@ -27,4 +29,13 @@ R5     b518951     detailed route    0          0          +9.0 (FF)   153      
 R6     9dda801     sign-off (whole)  +57.1      0          +8.1 (FF)   153       0      12,919      `r6_signoff.rst`
 R6b    e37e623     bench, mutants    --         --         --          --        --     --          `r6_signoff.rst`
 R7     d6a4c12     release           +57.1      0          +8.1 (FF)   153       0      12,919      `r6_signoff.rst`
+T4     (working)   final (6 trials)  0          0          +2.3 (FF)   85-825    0      --          `r8_hold_clock_plan.rst`
+T5     (working)   threshold stage   0          0          +9.1 (FF)   --        0      --          `r8_threshold_recovery.rst`
+T6     (working)   final (3 trials)  0          0          +9.3 (FF)   222-973   0      --          `r8_feedthrough_m7.rst`
+T7     (working)   power (4 trials)  0          0          +2.3 (FF)   450-825   0      --          `r8_area_power.rst`
+R8     20be346     final             +14.7      0          +4.7 (FF)   744       0      12,277      `r8_*.rst`
+R9     f77711b     sign-off (whole)  +32.6      0          -0.0 (FF)   487       0      12,677      `r9_r11_signoff.rst`
+T8     2153dba     sign-off (flow)   +15.0      0          +5.0 (FF)   299       0      12,371      `r9_r11_signoff.rst`
+R10    20be346     sign-off (whole)  +12.8      0          +0.9 (FF)   744       0      12,277      `r9_r11_signoff.rst`
+R11    db64cf2     release           +12.8      0          +0.9 (FF)   744       0      12,277      `r9_r11_signoff.rst`
 =====  ==========  ================  =========  =========  ==========  ========  =====  ==========  ===========================

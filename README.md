@@ -9,66 +9,107 @@ a return-address check, a two-station feedthrough of the 300-bit L2 cache
 bus, and an APB slave on its own clock. It is one flat ASAP7 block at
 1.2 GHz (833.33 ps), routed to GDS.
 
-**Status: signed off, release 1.0.** The whole sign-off run R6,
-`make signoff` from a clean checkout of commit `9dda801` with an empty build
-folder, gave SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt,
-levels and faults not applicable, record written by that run), and the
-project's own checks pass on the same layout. The release run R7,
-`signoff run --release` on commit `d6a4c12` with that build and the
-recorded figures, gave SIGNOFF PASS with `record` compared. What stays open
-is listed under "Status" below.
+**Status: signed off, release 1.1.** The whole sign-off run R10,
+`make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit
+`20be346` with an empty build folder, gave SIGNOFF PASS (28 checks passed; frozen,
+antenna, rebuilt, levels and faults not applicable, record written by that
+run), and the project's own
+checks pass on the same layout. The release run R11, `signoff run --release`
+on commit `db64cf2` with that build and the recorded figures, gave
+SIGNOFF PASS (29 checks passed, `record` compared
+with 22 of 22 items). What stays open is listed under "Status" below.
 
 ![Routed block, floorplan view](doc/images/layout.png)
 
-The picture is the routed block of run R6, drawn by `make readme-picture`:
-the L2 macro columns 0 to 5 with their ways, the walk-cache column, the
-feedthrough and its two stations, and the pin groups on each edge.
+The picture is the routed block of release 1.1 (run R8, the same layout as
+R10), drawn by `make readme-picture`: the L2 macro columns 0 to 5 with their
+ways, the walk-cache column, the feedthrough with its two stations and its
+run on M7, and the pin groups on each edge.
+
+## Release 1.1
+
+Release 1.1 (tag `v1.1`) keeps the RTL at its freeze (`d63b059`), the
+outline, the pins and the port budgets of release 1.0, and recovers area and
+power through the clock plan. Hold is repaired where it is missed, on
+routed estimates and extracted wires, instead of after the clock tree;
+station 1 of the feedthrough is clocked ahead of the other port registers; a
+stage on the routed database moves cells to a higher threshold by slack; the
+placer's own buffers are no longer kept; and the feedthrough's
+station-to-station run stands in its pins' columns on M7.
+
+| figure | release 1.0 (R6) | release 1.1 (R10) | target |
+|---|---|---|---|
+| routed cells | 89,501 | 81,553 | at most 82,000 |
+| hold cells (`hold*`) | 8,509 | 3,169 | at most 3,000: **open** |
+| worst hold at a port register, FF | +8.1 ps | +7.0 ps (`agu1_vaddr[18]`) | at least +6 ps |
+| SLVT share of the routed cells | 18.8% | 4.0% | at most 12% |
+| cell leakage at SS | 1,736.7 uW | 832.3 uW (-52.1%) | at least 30% less |
+| feedthrough segment 2 on M7 | 53% | 96.3% | at least 95% |
+| standard-cell power, workload run | 40.50 mW | 38.93 mW (-3.9%) | 10% less: **open** |
+| global-route overflow | 153 | 744 | zero, or its record updated: **open** |
+| setup at SS, func | +57.1 ps | +12.8 ps | slack >= 0 |
+| hold at FF, func | +8.1 ps | +0.9 ps (an L1 scan path) | slack >= 0 |
+| port skew at SS | 12.2 ps | 38.5 ps (station 1) | at most 41.7 ps |
+| static IR drop, VDD / VSS | 1.71% / 2.31% | 1.70% / 2.33% | at most 3% |
+| total power, workload run | 193.6 mW | 192.0 mW | (for IR) |
+
+The hold cells, SLVT share, leakage and M7 share are the flow's and the
+bus plan's figures on the R10 layout, which is the same as R8's (the flow is
+deterministic). The records of R8 are [hold cells and the clock
+plan](runs/r8_hold_clock_plan.rst), [threshold
+recovery](runs/r8_threshold_recovery.rst), [the feedthrough on
+M7](runs/r8_feedthrough_m7.rst) and [cells, power and
+overflow](runs/r8_area_power.rst); [R9 to R11](runs/r9_r11_signoff.rst) are
+the first whole run, which failed three checks, the whole run and the
+release run. Two targets of release 1.1 are missed and stand in
+`signoff/pending` with their figures and causes: standard-cell power after
+three attempts, and the hold-cell count, which the fixes that runs R9 and
+T8 called for took from 2,678 in trial T4f to 3,169.
 
 ## Release 1.0
 
-Release 1.0 (tag `v1.0`) holds the RTL at its freeze (`d63b059`), the
-testbench with the dr1 and apb cases, the flow that builds the R6 layout,
-the sign-off configuration with `runs/signoff.csv`, and the documents:
-specification, interface, design review, integration notes and bus plan.
-The hand-off views (GDS, LEF abstract, SS and FF Liberty, netlist, SPEF,
-SDC of both modes, pin listing) are not committed; `make gds views` rebuilds
-them from a clean checkout and `make check-views` checks them. Sign-off
-verdict: SIGNOFF PASS in R6 and in the release run R7. The commits after
-`9dda801` change no input of the layout; they add the two test cases, the
-mutant proofs, the recorded figures, fixes to two own checks and the
-documents.
+Release 1.0 (tag `v1.0`) held the RTL at its freeze, the testbench with the
+dr1 and apb cases, the flow that builds the R6 layout, the sign-off
+configuration with `runs/signoff.csv` and the documents. Its sign-off
+verdict was SIGNOFF PASS in R6 and in the release run R7. The tag is
+unchanged, so its flow and documents check out as they were. The hand-off
+views (GDS, LEF abstract, SS and FF Liberty, netlist, SPEF, SDC of both
+modes, pin listing) are not committed in either release; `make gds views` rebuilds them from a clean checkout and
+`make check-views` checks them.
 
 ## Targets and results
 
-Run names are those of [runs/README.rst](runs/README.rst). R6 is the whole
-sign-off run on commit `9dda801`, and R7 the release run on `d6a4c12` with
-the same build; the commits after `9dda801` change no input of the layout.
+Run names are those of [runs/README.rst](runs/README.rst). R10 is the whole
+sign-off run on commit `20be346`, and R11 the release run on `db64cf2`
+with the same build; the commits after `20be346` change no input of the
+layout. R8 is the same layout, on which the bus plan and port budgets were
+read.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty, both modes | 833.33 ps (func), 10 ns (shift), slack >= 0 | 36 of 36 items pass; func worst +57.1 ps at SS (`ptw_resp_valid` into the walk sequencer), +150.7 ps at TT; shift +5.51 ns | R6 |
-| hold at FF, 10 ps uncertainty | slack >= 0 | +8.1 ps at FF (`apb_paddr[9]`), +28.5 ps at SS | R6 |
-| clock tree | port registers within 41.7 ps of the mean; clock-pin slew at TT at most 60 ps | skew 28.7 ps, port skew 12.2 ps at SS, latency 291 ps at SS, slew 36.9 ps at TT; own report: port registers +19.3 ps worst at SS | R6 |
-| slew and capacitance | the kit's limits | worst 303.6 ps of 320 ps, 12.1 fF of 23.0 fF | R6 |
-| L1 hit latency | 2 cycles pin to pin | 2 | R6 (bench) |
-| L1 miss, uncontended L2 hit | at most 7 cycles after the hit response | 5 (t+7) | R6 (bench) |
-| feedthrough | exactly 2 cycles | 2 | R6 (bench) |
-| hit throughput | 3.0 translations per cycle | 3.0 | R6 (bench) |
-| SLVT share | at most 28% of cells | 6.0% synthesized, 16.8% placed, 18.8% routed | R6 |
-| outline | rectangle 1.2:1, 62% at floorplan; locked die 48,700 to 48,900 um2, aspect 1.19 to 1.21 | die 242.028 x 201.690 um = 48,815 um2 (1.200:1), 62.0% at floorplan | R6 |
-| cells | about 80,000 (estimate); `L1_ENTRIES` 24 to 80 | 67,622 synthesized, 89,501 routed at `L1_ENTRIES` = 80 | R6 |
-| macros | 24 of 256x64, 8 of 128x64 | 32 | R6 |
-| port budgets, reset budgets, exceptions | the specification's | sdc, constrained and exceptions pass | R6 |
-| static IR drop, 50 um bumps per rail | 3% per rail | 1.71% (VDD) and 2.31% (VSS), worst at the walk-cache macros | R6 |
-| DRC, LVS, routing, antennas | clean | 0 violations of 258 rules, LVS and routing pass (the kit has no antenna rules) | R6 |
-| equivalence | netlist equals RTL | proved for the routed netlist (35 s) | R6, CI |
-| coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.5% and 99.0%; 29 of 30 and 18 of 20 caught, the rest proved equivalent or listed | R6 |
-| gate simulation | every run passes from random and all-ones starts | 24 of 24 | R6 |
-| scan shift, 16 chains | every chain shifts | 16 chains of 946, 947 and 87 flops pass | R6, `make check-scan` |
-| control outputs after reset, four-state | none unknown | pass, 406 clk and 32 pclk cycles | R6, `make check-reset` |
-| power, workload run | (for IR) | 193.6 mW, of which 153.1 mW in the macros (estimate) | R6 |
-| global route | no overflow before detailed routing | 153 tracks over the adjusted capacity, none over the real one: **open** | R5, R6 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed, record written); release: SIGNOFF PASS (29 passed, record compared) | R6, R7 |
+| setup, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty, both modes | 833.33 ps (func), 10 ns (shift), slack >= 0 | 36 of 36 items pass; func worst +12.8 ps at SS (`ptw_resp_valid` into the walk sequencer), +131.3 ps at TT; shift +5.40 ns | R10 |
+| hold at FF, 10 ps uncertainty | slack >= 0 | +0.9 ps at FF (an L1 scan path), +13.5 ps at SS; port registers +7.0 ps or more at FF (`make port-budget`) | R10 |
+| clock tree | port registers within 41.7 ps of the mean; clock-pin slew at TT at most 60 ps | skew 56.5 ps, port skew 38.5 ps at SS (station 1, by its rule), latency 313 ps at SS, slew 42.0 ps at TT; own report: port registers -38.0 ps worst at SS | R10 |
+| slew and capacitance | the kit's limits | worst 297.3 ps of 320 ps, 11.9 fF of 23.0 fF | R10 |
+| L1 hit latency | 2 cycles pin to pin | 2 | R10 (bench) |
+| L1 miss, uncontended L2 hit | at most 7 cycles after the hit response | 5 (t+7) | R10 (bench) |
+| feedthrough | exactly 2 cycles | 2 | R10 (bench) |
+| hit throughput | 3.0 translations per cycle | 3.0 | R10 (bench) |
+| SLVT share | at most 28% of cells | 6.0% synthesized, 19.2% before and 4.0% after threshold recovery | R8, R10 |
+| outline | rectangle 1.2:1, 62% at floorplan; locked die 48,700 to 48,900 um2, aspect 1.19 to 1.21 | die 242.028 x 201.690 um = 48,815 um2 (1.200:1), 62.0% at floorplan | R10 |
+| cells | about 80,000 (estimate); `L1_ENTRIES` 24 to 80 | 67,622 synthesized, 81,553 routed at `L1_ENTRIES` = 80 | R10 |
+| macros | 24 of 256x64, 8 of 128x64 | 32 | R10 |
+| port budgets, reset budgets, exceptions | the specification's | sdc, constrained and exceptions pass; every port register +7.0 ps or more of hold at FF | R10, R8 |
+| static IR drop, 50 um bumps per rail | 3% per rail | 1.70% (VDD) and 2.33% (VSS), worst at the walk-cache macros | R10 |
+| DRC, LVS, routing, antennas | clean | 0 violations of 258 rules, LVS and routing pass (the kit has no antenna rules) | R10 |
+| equivalence | netlist equals RTL | proved for the routed netlist | R10, CI |
+| coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.5% and 99.0%; 29 of 30 and 18 of 20 caught, the rest proved equivalent or listed | R10 |
+| gate simulation | every run passes from random and all-ones starts | 24 of 24 | R10 |
+| scan shift, 16 chains | every chain shifts | 16 chains of 946, 947 and 87 flops pass | R10, `make check-scan` |
+| control outputs after reset, four-state | none unknown | pass, 406 clk and 32 pclk cycles | R10, `make check-reset` |
+| power, workload run | (for IR) | 192.0 mW, of which 153.1 mW in the macros (estimate) and 38.9 mW in the standard cells | R10 |
+| global route | no overflow before detailed routing | 744 tracks over the adjusted capacity, none over the real one: **open** | R8 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed, record written); release: SIGNOFF PASS (29 passed, record compared) | R10, R11 |
 
 The SRAM macros have typical-only timing views and no layout, so every
 figure that touches them (macro paths, macro power and IR drop) is an
@@ -95,29 +136,56 @@ Closed:
 - Static IR drop (DR-11): the feedthrough bits sit in groups between the
   grid's via stacks and M7 straps, and the M8 and M9 mesh runs at 5.4 um
   (run R4).
-- The sign-off record: `runs/signoff.csv` from R6, compared in R7.
+- The sign-off record: `runs/signoff.csv` from R10, compared in R11.
 - The bus plan ([doc/bus_plan.rst](doc/bus_plan.rst)): stations, pins,
   routed layers, repeaters and each segment's slack at SS and FF, generated
-  by `make bus-plan` from the R6 database; the integration notes give
-  clocks, resets, port budgets, pins, supply and keep-outs.
+  by `make bus-plan` from the R8 database, with the check that every
+  feedthrough bit keeps to its pin column; the integration notes give
+  clocks, the clock plan, resets, port budgets, pins, supply and keep-outs.
+- Hold repair where hold is missed, and station 1 clocked ahead (run R8):
+  3,169 hold cells from 8,509, and every port register keeps at least +6 ps
+  of hold at FF for flat timing at the chip (`make census`,
+  `make port-budget`).
+- Threshold recovery on the routed database (run R8): SLVT 4.0% of the
+  routed cells, cell leakage at SS 52.1% below release 1.0.
+- The feedthrough's station-to-station run on M7 in its pins' columns, with
+  `INVx13` drivers and no repeater (run R8): 96.3% of segment 2 on M7.
+- Routed cells 81,553, within the 82,000 of release 1.1 (run R8).
 - Mutants: two second-draw survivors killed by new test cases, two
   default-draw survivors proved equivalent at the ports (`make mutant-proofs`).
-- CI (`make ci`, 30 to 35 minutes on a clean checkout) runs the function checks
+- CI (`make ci`, 30 minutes on a clean checkout of `173ab51` with an empty
+  HOME, beside the whole run R10) runs the function checks
   beside the flow at full size through detailed routing, then sign-off's
   early run, its placement, macro, grid, routing and slack checks, and
   equivalence of the routed netlist side by side.
 
 Open:
 
-- Global routing still counts 153 tracks over the capacity left by its 25%
-  layer adjustment, from 3,512 before the way strips and the repeater-free
-  feedthrough run (run R5). Every such edge has free tracks, and detailed
+- Standard-cell power of the workload run is 3.9% below release 1.0,
+  short of the 10% target (`signoff/pending`, run R8). Clock gating of the
+  register enables in synthesis saved 2.4 mW on the registers but failed
+  sign-off's gate simulation of the synthesized netlist from one random
+  start, for a cause not found, and was taken back. Most of the rest is
+  clocked every cycle by the frozen RTL: the L2 ways' write-data and
+  read-data registers and the feedthrough stations.
+- Global routing counts 744 tracks over the capacity left by its 25% layer
+  adjustment (153 in release 1.0; it took values from 85 to 973 across the
+  trials of release 1.1). Every such edge has free tracks, and detailed
   routing ends with 0 violations. What removing them would take is in
-  [runs/r5_overflow.rst](runs/r5_overflow.rst).
-- Hold slack at FF is +8.1 ps at the APB inputs and thin against the 4 to
-  6 ps that flat timing at the chip may take.
-- The feedthrough's middle segment has no repeater but is not all on M7:
-  the router takes most bits down the middle channel (see the bus plan).
+  [runs/r5_overflow.rst](runs/r5_overflow.rst) and
+  [runs/r8_area_power.rst](runs/r8_area_power.rst).
+- Setup at SS is held at +15 ps by the threshold recovery's margin (run R8),
+  against +57.1 ps in release 1.0.
+- Station 1 sits -38.0 ps from the port registers' mean at SS in the own
+  clock report, within the 41.7 ps port skew but the nearest to it. Its rule
+  bounds the lead against the mean of all registers, which the port
+  registers' mean can differ from.
+- Hold cells are 3,169, over the 3,000 of release 1.1 (`signoff/pending`,
+  run R8): the ECO's hold margin and the bound on station 1's lead, which
+  the first whole run R9 and the stopped run T8 called for, took back part
+  of the trials' gain.
+- The scan shift check does not notice flops that drop out of a chain: a
+  chain shortened by moving an SI pin to a later flop's output still passes.
 - Mutants: three survivors stay listed as weaknesses that the interface
   allows (`walk_sequencer.sv:328`, two over-wide L1 invalidation compares of
   the second draw); two default-draw survivors are proved equivalent by
@@ -138,11 +206,12 @@ The test command, which CI runs, is
 | `make lint` | Verilator lint of the RTL |
 | `make synth` | synthesized netlist in `build/synth/` |
 | `make floorplan place` | floorplan and placed database in `build/pnr/` |
-| `make cts route eco finish` | clock tree, routing, ECO and the final database |
+| `make cts route eco vt finish` | clock tree, routing, ECO, threshold recovery and the final database |
 | `make gds views` | GDS and hand-off views in `build/views/` |
 | `make bench` | the twelve bench runs on the RTL in the simulator |
 | `make check-floorplan check-clock check-scan check-reset` | the project's own floorplan, clock, scan and reset checks |
 | `make bus-plan bus-plan-doc port-budget check-views` | bus plan tables, port budgets and the hand-off views' check |
+| `make census` | hold and rebuffer cells of the routed block by what they serve |
 | `make ir-map` | OpenROAD's drop map of the placed database |
 | `make mutant-proofs` | equivalence of the listed surviving mutants with the frozen RTL |
 | `make equivalence` | equivalence of the last netlist with the RTL |
