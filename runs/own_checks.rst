@@ -157,3 +157,53 @@ control  +1.0            +1.0         +0.5            +0.5
 
 The whole check took 3 min 29 s on four threads, most of it in the two flat
 sessions.
+
+Scan chain order
+----------------
+
+``make check-scan`` now compares every chain of the checked netlist with a
+scan description before the shift. ``scripts/scan_description.tcl`` writes
+the description from the placement's netlist, which is written right after
+the chains are stitched. It holds one line a chain, ``chain INDEX`` and then
+the flops' instance names from ``scan_in`` to ``scan_out``, as traced by
+``scripts/scan_chains.tcl`` (``-flops``). Where a net feeds more than one SI
+pin, the trace follows the branch that reaches a scan output, so a flop on
+a dead branch is in no chain. A ``SCAN FAIL`` line names the chain, the
+position (1 is the flop next to ``scan_in``) and the flops for every flop
+that dropped out or was added, for the first position at which the common
+flops are out of order, and for a difference in the number or length of
+chains. A netlist changed after placement is checked against its own
+description (``make check-scan SCAN_NETLIST=... SCAN_DESCRIPTION=...``).
+
+On the release 1.1 build the description has 16 chains and 14,288 flops.
+The routed netlist matches it flop for flop (``scan order: 16 chains, 14288
+flops as described``) and still gives ``SCAN PASS: 16 chains, 1107 cycles
+shifted``, in 32 s for the whole target.
+
+The bad inputs were copies of the routed netlist, made under ``build/bad/``
+and not kept:
+
+* Flop 412 of chain 6 dropped out, with the SI pin of flop 413 moved to the
+  dropped flop's SI net. Against a description of its own this netlist
+  still shifts (chain 6 of 946 flops, ``SCAN PASS``), which is the gap
+  noted above. Against the placement's description it fails, exit 1::
+
+    SCAN FAIL: chain 6 has 946 flops in the netlist and 947 in the description
+    SCAN FAIL: chain 6 position 412: \u_l1_dtlb.entry[56].vpn[5]$_DFF_P_ dropped out
+      (between \u_miss_queue.completion_fault[2]$_DFF_P_ and
+      \u_miss_queue.completion_fault[1]$_DFF_P_ in the description), in no chain of the netlist
+
+* Flops 500 and 501 of chain 6 swapped, by exchanging the SI nets of those
+  two flops and of flop 502: exit 1::
+
+    SCAN FAIL: chain 6 position 500: \u_l1_dtlb.entry[68].ppn[31]$_DFF_P_ where the
+      description has \u_l1_dtlb.hit_entry[13]$_DFF_P_ (its position 500), 2 flops out of order
+
+Edited descriptions fail as well. With the line of chain 15 removed the
+check reports ``the netlist has 16 chains, the description 15``, and with
+one flop moved from chain 3 to chain 5 it reports the flop as added to
+chain 3 and dropped from chain 5, each line giving the other chain and
+position. A description that is missing stops make, and a path that can't
+be read fails the script (``SCAN FAIL: build/bad can't be read``). A
+placement netlist with an open chain gives no description (``FAIL chain 6:
+411 flops, then open at _008350_``).

@@ -184,8 +184,11 @@ Open:
   run R8): the ECO's hold margin and the bound on station 1's lead, which
   the first whole run R9 and the stopped run T8 called for, took back part
   of the trials' gain.
-- The scan shift check does not notice flops that drop out of a chain: a
-  chain shortened by moving an SI pin to a later flop's output still passes.
+- The scan shift check compares the flops of every chain, in order, with the
+  chains as stitched at placement, and fails on a flop that drops out of a
+  chain, is added or changes places ([runs/own_checks.rst](runs/own_checks.rst)).
+  A netlist changed after placement, such as by a functional ECO, must be
+  checked against a scan description written for it.
 - Mutants: three survivors stay listed as weaknesses that the interface
   allows (`walk_sequencer.sv:328`, two over-wide L1 invalidation compares of
   the second draw); two default-draw survivors are proved equivalent by
