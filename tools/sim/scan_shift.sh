@@ -2,8 +2,16 @@
 set -e
 cd "$(dirname "$0")/../.."
 
-netlist=${1:?usage: tools/sim/scan_shift.sh NETLIST [OUTPUT_DIR]}
-out=${2:-build/scan_shift/$(basename "$netlist" .v)}
+usage="usage: tools/sim/scan_shift.sh NETLIST OUTPUT_DIR DESCRIPTION"
+netlist=${1:?$usage}
+out=${2:?$usage}
+description=${3:?$usage}
+for file in "$netlist" "$description"; do
+  if [ ! -f "$file" ] || [ ! -r "$file" ]; then
+    echo "SCAN FAIL: $file can't be read"
+    exit 1
+  fi
+done
 mkdir -p "$out/cells"
 
 # CELL MODELS
@@ -23,7 +31,15 @@ printf '%s\n' "-v $kit/empty.v" macros/fakeram_256x64.sv macros/fakeram7_128x64.
   "$netlist" scripts/scan_shift_tb.sv >> "$out/files.f"
 
 # CHAINS FROM THE NETLIST
-tclsh scripts/scan_chains.tcl "$netlist" > "$out/chains.txt"
+tclsh scripts/scan_chains.tcl "$netlist" -flops "$out/flops.txt" > "$out/chains.txt"
+
+# FLOP ORDER AGAINST THE DESCRIPTION
+if tclsh scripts/scan_description.tcl -compare "$description" "$out/flops.txt"; then
+  order_failed=0
+else
+  order_failed=1
+fi
+
 args=""
 broken=0
 while read -r chain flops inverted end; do
@@ -35,6 +51,10 @@ while read -r chain flops inverted end; do
 done < "$out/chains.txt"
 if [ "$broken" -ne 0 ]; then
   echo "SCAN FAIL: a chain does not reach its scan_out in the netlist"
+  exit 1
+fi
+if [ "$order_failed" -ne 0 ]; then
+  echo "SCAN FAIL: the chains differ from the description $description"
   exit 1
 fi
 
