@@ -9,8 +9,14 @@ SIM_MK_INCLUDED := 1
 bench:
 	tools/sim/run_bench.sh
 
+# The patched design of an ECO is checked with its own design file and bench,
+# as in make check-reset RESET_DESIGN=... RESET_BENCH=... RESET_DIR=...
+RESET_DESIGN ?= design.json
+RESET_BENCH  ?= tb/reset_x_tb.sv
+RESET_DIR    ?= $(BUILD)/reset_x
+
 check-reset:
-	tools/sim/reset_x.sh
+	RESET_X_DESIGN=$(RESET_DESIGN) RESET_X_BENCH=$(RESET_BENCH) RESET_X_DIR=$(RESET_DIR) tools/sim/reset_x.sh
 
 # The netlist's chains must match the description, which lists each chain's
 # flops in order as stitched at placement. A netlist changed later (an ECO)

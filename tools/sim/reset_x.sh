@@ -3,9 +3,14 @@ set -e
 cd "$(dirname "$0")/../.."
 
 out=${RESET_X_DIR:-build/reset_x}
+design=${RESET_X_DESIGN:-design.json}
+bench=${RESET_X_BENCH:-tb/reset_x_tb.sv}
 mkdir -p "$out"
+for file in "$design" "$bench"; do
+  [ -r "$file" ] || { echo "reset check: $file can't be read"; exit 1; }
+done
 
-rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+rtl=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$design")
 [ -n "$rtl" ] || rtl=$(ls rtl/*.sv)
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
@@ -20,7 +25,7 @@ cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
   echo "-v $cells"
   echo macros/fakeram_256x64.sv
   echo macros/fakeram7_128x64.sv
-  echo tb/reset_x_tb.sv
+  echo "$bench"
 } > "$out/files.f"
 
 if poppy sim -f "$out/files.f" --top reset_x_tb --timescale 1ns/1ps --threads 1 --seed 1 \
