@@ -160,3 +160,6 @@ ir-map: $(PLACE_DB)
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Functional ECOs on the release 1.1 database, after the release's recipes
+include eco/eco.mk

@@ -413,22 +413,29 @@ back, so it takes several ``pclk`` cycles. Addresses are byte addresses of
 ``pslverr`` high, reads zero and writes nothing. Writes to read-only fields
 are ignored.
 
-======  ===============  ====  ==========  ========================================
-offset  name             type  reset       fields
-======  ===============  ====  ==========  ========================================
-0x00    CTRL             RW    0x00000007  0 ``L2_EN``, 1 ``WC_EN``, 2 ``RET_EN``
-0x04    STATUS           RO    0x00000001  0 ``SWEEP_BUSY``
-0x08    ERR_LOG          RW1C  0x00000000  0 ``VALID``, 7:4 ``SOURCE``,
-                                           11:8 ``WAY``, 19:12 ``SET``,
-                                           31 ``OVERFLOW``
-0x0C    ERR_COUNT        RW    0x00000000  15:0 count; any write clears it
-0x10    ARRAY_SEL        RW    0x00000000  4:0 ``MACRO``, 15:8 ``INDEX``
-0x14    ARRAY_WDATA_LO   RW    0x00000000  bits 31:0 of the word to write
-0x18    ARRAY_WDATA_HI   RW    0x00000000  bits 63:32 of the word to write
-0x1C    ARRAY_CMD        WO    (reads 0)   0 ``READ``, 1 ``WRITE``
-0x20    ARRAY_RDATA_LO   RO    0x00000000  bits 31:0 of the last word read
-0x24    ARRAY_RDATA_HI   RO    0x00000000  bits 63:32 of the last word read
-======  ===============  ====  ==========  ========================================
+Release 1.2 adds ``RET_MISMATCH_COUNT`` at 0x28 as the functional ECO
+``return_count``. An access to 0x28 now completes without ``pslverr``, as at
+every listed address. Every other address from 0x2C up still completes with
+``pslverr``. Nothing else at the ports or in the other registers changes.
+
+======  ==================  ====  ==========  ========================================
+offset  name                type  reset       fields
+======  ==================  ====  ==========  ========================================
+0x00    CTRL                RW    0x00000007  0 ``L2_EN``, 1 ``WC_EN``, 2 ``RET_EN``
+0x04    STATUS              RO    0x00000001  0 ``SWEEP_BUSY``
+0x08    ERR_LOG             RW1C  0x00000000  0 ``VALID``, 7:4 ``SOURCE``,
+                                              11:8 ``WAY``, 19:12 ``SET``,
+                                              31 ``OVERFLOW``
+0x0C    ERR_COUNT           RW    0x00000000  15:0 count; any write clears it
+0x10    ARRAY_SEL           RW    0x00000000  4:0 ``MACRO``, 15:8 ``INDEX``
+0x14    ARRAY_WDATA_LO      RW    0x00000000  bits 31:0 of the word to write
+0x18    ARRAY_WDATA_HI      RW    0x00000000  bits 63:32 of the word to write
+0x1C    ARRAY_CMD           WO    (reads 0)   0 ``READ``, 1 ``WRITE``
+0x20    ARRAY_RDATA_LO      RO    0x00000000  bits 31:0 of the last word read
+0x24    ARRAY_RDATA_HI      RO    0x00000000  bits 63:32 of the last word read
+0x28    RET_MISMATCH_COUNT  RW    0x00000000  15:0 count; any write clears it
+                                              (release 1.2)
+======  ==================  ====  ==========  ========================================
 
 * ``CTRL.L2_EN`` = 0: the L2 TLB is neither read nor written; every L1 miss
   walks. ``CTRL.WC_EN`` = 0: the walk cache is neither read nor written.
@@ -448,6 +455,12 @@ offset  name             type  reset       fields
   write in the same cycle as a new error clears the log and records the new
   error; a write of ``ERR_COUNT`` in such a cycle leaves the count of that
   cycle's errors.
+* ``RET_MISMATCH_COUNT`` counts the return-check results with
+  ``dc_ret_result_mismatch`` = 1, saturating at 0xFFFF. While
+  ``CTRL.RET_EN`` is 0 nothing is counted, because the mismatch output is 0.
+  A write in the same cycle as a counted result leaves a count of 1, as for
+  ``ERR_COUNT``. A core reset clears the count, and an APB reset alone
+  does not.
 * ``ARRAY_SEL.MACRO``: 0 to 11 the L2 tag word of way 0 to 11, 12 to 23 the
   L2 data word of way 0 to 11, 24 to 27 the walk-cache tag word of way 0 to 3,
   28 to 31 its data word. ``INDEX`` is the set; bit 7 is ignored for the walk

@@ -38,4 +38,5 @@ R9     f77711b     sign-off (whole)  +32.6      0          -0.0 (FF)   487      
 T8     2153dba     sign-off (flow)   +15.0      0          +5.0 (FF)   299       0      12,371      `r9_r11_signoff.rst`
 R10    20be346     sign-off (whole)  +12.8      0          +0.9 (FF)   744       0      12,277      `r9_r11_signoff.rst`
 R11    db64cf2     release           +12.8      0          +0.9 (FF)   744       0      12,277      `r9_r11_signoff.rst`
+R12    (working)   gate simulation   --         --         --          --        --     --          `r12_clock_gating_gatesim.rst`
 =====  ==========  ================  =========  =========  ==========  ========  =====  ==========  ===========================
