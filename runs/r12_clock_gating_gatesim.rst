@@ -137,3 +137,27 @@ checks; a whole sign-off of the clock-gated layout; equivalence, which R9
 had already proved. The routed clock-gated netlist of R9 no longer existed,
 so only the synthesized one was simulated again. The four-state check was
 not seen to fail on a netlist with a blocked reset.
+
+Fix in release 1.2
+------------------
+
+The change is carried by the bench of the functional ECO (release 1.2), which
+patches a copy of ``tb/``. Release 1.1's frozen bench keeps the erratum, so
+its runs can still fail at cycle 0 from such a start. We built the ECO's
+bench on the ECO's RTL in Verilator as sign-off does (``--binary --timing``
+with ``--x-assign unique --x-initial unique``) and ran ``+test=latency
++verilator+rand+reset+2 +verilator+seed+16``:
+
+=================================  ==============================================
+bench                              result
+=================================  ==============================================
+ECO bench with the old check       ``BENCH FAIL``, ``ERROR 1000 cycle 0:
+                                   completion port 2 tag 40 with no MISS
+                                   outstanding``
+ECO bench with the fix             ``BENCH PASS``
+=================================  ==============================================
+
+All twelve runs of the ECO's bench then passed from Verilator starts 1 to 20
+with random reset values (240 of 240). Sign-off's design, bench and coverage
+checks passed on the ECO with the fix in. Its mutants and the gate
+simulation of an ECO netlist were not run here.

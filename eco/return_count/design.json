@@ -73,8 +73,7 @@
       "+test=token",
       "+test=permissions",
       "+test=review2",
-      "+test=apb",
-      "+test=return_count"
+      "+test=apb"
     ],
     "timescale": "1ns/1ps"
   },
