@@ -32,6 +32,8 @@ LAYER_COLOURS = {
     "M2": (40, 90, 220), "M3": (0, 150, 60), "M4": (210, 40, 40),
     "M5": (150, 60, 200), "M6": (0, 160, 170), "M7": (235, 60, 130),
 }
+ADDED_FILL, ADDED_EDGE = "#ffd400", "#1b1b1b"
+REMOVED_EDGE = "#d0006f"
 PHYSICAL_CLASSES = {"SPACER", "WELLTAP", "ENDCAP"}
 
 
@@ -65,11 +67,7 @@ def section(text, name, required=True):
     return text[start:text.index(f"\nEND {name}", start)]
 
 
-def read_def(path, masters, with_nets):
-    text = Path(path).read_text()
-    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    die = [float(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
-
+def read_components(text, units, masters):
     components = []
     for name, master, x, y, orient in re.findall(
             r"^\s+- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)",
@@ -81,6 +79,18 @@ def read_def(path, masters, with_nets):
             width, height = height, width
         components.append((name.replace("\\", ""), master, float(x) / units, float(y) / units,
                            width, height, kind, subclass))
+    return components
+
+
+def def_units(text):
+    return float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+
+
+def read_def(path, masters, with_nets):
+    text = Path(path).read_text()
+    units = def_units(text)
+    die = [float(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    components = read_components(text, units, masters)
 
     regions = {}
     for name, x1, y1, x2, y2 in re.findall(r"- (\S+) \( (\S+) (\S+) \) \( (\S+) (\S+) \)",
@@ -226,11 +236,12 @@ class Drawing:
         self.font_size = font_size
         self.items = []
 
-    def rect(self, x, y, width, height, fill="none", stroke="none", stroke_width=1.0, opacity=1.0):
+    def rect(self, x, y, width, height, fill="none", stroke="none", stroke_width=1.0, opacity=1.0, dash=None):
         # An opacity after "fill none" turns the fill black in this renderer.
         paint = f"fill {fill}" if fill == "none" else f"fill {fill}\nfill-opacity {opacity}"
+        pattern = f"stroke-dasharray {dash[0]:.1f} {dash[1]:.1f}\n" if dash else ""
         self.items.append(f"push graphic-context\n{paint}\nstroke {stroke}\n"
-                          f"stroke-width {stroke_width}\n"
+                          f"stroke-width {stroke_width}\n{pattern}"
                           f"rectangle {x:.2f},{y:.2f} {x + width:.2f},{y + height:.2f}\npop graphic-context")
 
     def line(self, x1, y1, x2, y2, stroke, stroke_width=1.0):
@@ -323,9 +334,17 @@ def runs(values, gap):
 def draw(args):
     masters, layer_widths = read_lef(args.lef)
     units, die, components, regions, pins, (wires, nets, blocks) = read_def(args.def_file, masters, args.routes)
-    if args.around and args.around not in regions:
-        sys.exit(f"floorplan_picture: no region {args.around} in the DEF")
-    window = args.window or (around(regions[args.around], die) if args.around else die)
+    added, removed = changed_cells(components, args.changes, masters) if args.changes else ([], [])
+    if args.around == "changes":
+        if not args.changes:
+            sys.exit("floorplan_picture: --around changes needs --changes")
+        if not added and not removed:
+            sys.exit(f"floorplan_picture: no cell differs from {args.changes}")
+        window = args.window or around_changes(added + removed, die)
+    else:
+        if args.around and args.around not in regions:
+            sys.exit(f"floorplan_picture: no region {args.around} in the DEF")
+        window = args.window or (around(regions[args.around], die) if args.around else die)
     x0, y0, x1, y1 = window
     font = args.font_size
 
@@ -451,6 +470,19 @@ def draw(args):
             label_y = py(box[3]) - font * 0.45
         drawing.text(px((box[0] + box[2]) / 2), label_y, label, weight="bold", fill="#7a3000", backing="white")
 
+    # Frame around the changes
+    # A wide view frames them as well, because there they are a few pixels
+    # across.
+    if added or removed:
+        changed = added + removed
+        box = clipped((min(cell[2] for cell in changed), min(cell[3] for cell in changed),
+                       max(cell[2] + cell[4] for cell in changed), max(cell[3] + cell[5] for cell in changed)))
+        if box and (box[2] - box[0]) * (box[3] - box[1]) < (x1 - x0) * (y1 - y0) / 16:
+            gap = font * 0.8
+            drawing.rect(px(box[0]) - gap, py(box[3]) - gap, (box[2] - box[0]) * scale + 2 * gap,
+                         (box[3] - box[1]) * scale + 2 * gap, stroke=ADDED_EDGE, stroke_width=edge_width * 1.3,
+                         dash=(font * 0.4, font * 0.25))
+
     # Bus label over the middle channel
     if x0 < (bus_low + bus_high) / 2 < x1 and not args.routes:
         middle = px((bus_low + bus_high) / 2)
@@ -459,6 +491,26 @@ def draw(args):
                      backing="white")
         drawing.text(middle, py((y0 + y1) / 2) + font * 1.0, f"{bus_width} bits on {bus_layers}", size=font * 0.9,
                      fill="#7a3000", backing="white")
+
+    # Changed cells
+    # Cells are drawn at least a few pixels wide, so that a single added
+    # buffer still shows on the whole-die view.
+    smallest = max(3.0, font * 0.3)
+
+    def marker(cell):
+        _, _, x, y, width, height, _, _ = cell
+        box = clipped((x, y, x + width, y + height))
+        if not box:
+            return None
+        left, right, upper, lower = px(box[0]), px(box[2]), py(box[3]), py(box[1])
+        grow_x, grow_y = max(0.0, smallest - (right - left)) / 2, max(0.0, smallest - (lower - upper)) / 2
+        return left - grow_x, upper - grow_y, right - left + 2 * grow_x, lower - upper + 2 * grow_y
+
+    for box in filter(None, map(marker, added)):
+        drawing.rect(*box, fill=ADDED_FILL, stroke=ADDED_EDGE, stroke_width=max(0.6, font / 24))
+    for box in filter(None, map(marker, removed)):
+        drawing.rect(*box, stroke="white", stroke_width=max(1.2, font / 10) + 2)
+        drawing.rect(*box, stroke=REMOVED_EDGE, stroke_width=max(1.2, font / 10))
 
     drawing.rect(px(max(die[0], x0)), py(min(die[3], y1)), plot_width, plot_height, stroke="#333333",
                  stroke_width=edge_width)
@@ -534,9 +586,17 @@ def draw(args):
             drawing.text(centre, text_y, text, fill=colour, weight="bold", size=font * 0.95)
 
     # Legend
+    outside = sum(1 for _, _, x, y, width, height, _, _ in added + removed
+                  if not clipped((x, y, x + width, y + height)))
     legend_y = top + plot_height + (pin_band if y0 <= die[1] else font) + font * 1.2
     walk_visible = any(clipped((x, y, x + width, y + height)) for _, x, y, width, height in walk_macros)
-    entries = [(L2_FILL, L2_EDGE, "L2 TLB way n: Tn tag, Dn data")]
+    entries = []
+    if args.changes:
+        entries += [(ADDED_FILL, ADDED_EDGE, f"{len(added)} cells added"),
+                    ("none", REMOVED_EDGE, f"{len(removed)} removed")]
+        if outside:
+            entries.append((None, None, f"{outside} changed {'cell' if outside == 1 else 'cells'} outside this view"))
+    entries.append((L2_FILL, L2_EDGE, "L2 TLB way n: Tn tag, Dn data"))
     if walk_visible:
         entries.append((WC_FILL, WC_EDGE, "walk cache"))
     entries += [("#a8b4c4", "none", "placed cells"), ("#783a0a", "#a04000", "station fence and flops")]
@@ -570,7 +630,9 @@ def draw(args):
                    check=True)
     print(f"floorplan_picture: {args.output} {drawing.width} x {drawing.height} px, "
           f"{len(l2_macros)} + {len(walk_macros)} macros, {len(cells) + len(station_cells)} cells, "
-          f"{len(pins)} pins, {len(highlighted)} feedthrough nets")
+          f"{len(pins)} pins, {len(highlighted)} feedthrough nets"
+          + (f", {len(added)} cells added, {len(removed)} removed, {outside} outside the view"
+             if args.changes else ""))
 
 
 def around(box, die, margin=6.0, aspect=0.75):
@@ -584,6 +646,64 @@ def around(box, die, margin=6.0, aspect=0.75):
     else:
         y1 = min(y0 + height, die[3])
     return [x0, y0, x1, y1]
+
+
+def changed_cells(components, start_path, masters):
+    # Fill is inserted afresh with new names after every change, so it is left
+    # out of both lists.
+    start_text = Path(start_path).read_text()
+    start = read_components(start_text, def_units(start_text), masters)
+
+    def logic(cells):
+        return {cell[0]: cell for cell in cells if cell[7] != "SPACER" and not cell[1].startswith("FILLER")}
+
+    now, before = logic(components), logic(start)
+    added = [now[name] for name in sorted(now.keys() - before.keys())]
+    removed = [before[name] for name in sorted(before.keys() - now.keys())]
+    return added, removed
+
+
+def around_changes(cells, die, margin=10.0):
+    # The window is widened or heightened to between 1:2 and 1:1, so that a
+    # column of changes does not give a sliver.
+    cells = largest_group(cells)
+    x0 = min(cell[2] for cell in cells) - margin
+    y0 = min(cell[3] for cell in cells) - margin
+    x1 = max(cell[2] + cell[4] for cell in cells) + margin
+    y1 = max(cell[3] + cell[5] for cell in cells) + margin
+    width = max(x1 - x0, y1 - y0)
+    height = min(max(y1 - y0, width / 2), width)
+    window = []
+    for low, high, size, die_low, die_high in ((x0, x1, width, die[0], die[2]), (y0, y1, height, die[1], die[3])):
+        size = min(size, die_high - die_low)
+        start = min(max((low + high - size) / 2, die_low), die_high - size)
+        window += [start, start + size]
+    return [window[0], window[2], window[1], window[3]]
+
+
+def largest_group(cells, link=30.0):
+    # A buffer that repair adds far from the rest would stretch the close-up
+    # to most of the die, so only the largest group of changes is framed.
+    # Changes whose 30 um squares touch are in one group.
+    squares = {}
+    for cell in cells:
+        squares.setdefault((int(cell[2] // link), int(cell[3] // link)), []).append(cell)
+    largest, seen = [], set()
+    for square in squares:
+        if square in seen:
+            continue
+        seen.add(square)
+        frontier, group = [square], []
+        while frontier:
+            column, row = frontier.pop()
+            group += squares[(column, row)]
+            for neighbour in ((column + i, row + j) for i in (-1, 0, 1) for j in (-1, 0, 1)):
+                if neighbour in squares and neighbour not in seen:
+                    seen.add(neighbour)
+                    frontier.append(neighbour)
+        if len(group) > len(largest):
+            largest = group
+    return largest
 
 
 def bus_nets(nets, components, station_pattern):
@@ -617,7 +737,8 @@ def main():
     parser.add_argument("--width", type=int, default=640)
     parser.add_argument("--font-size", type=float, default=12)
     parser.add_argument("--window", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"))
-    parser.add_argument("--around", metavar="REGION")
+    parser.add_argument("--around", metavar="REGION", help="a DEF region, or changes")
+    parser.add_argument("--changes", metavar="START_DEF")
     parser.add_argument("--routes", action="store_true")
     parser.add_argument("--cell-opacity", type=float, default=0.55)
     parser.add_argument("--route-opacity", type=float, default=0.5)
