@@ -63,10 +63,10 @@ power-sources: $(FINAL_DB)
 # are fixed, so that each run repeats exactly.
 CI_OUT := $(BUILD)/signoff
 
-.PHONY: ci-function ci-flow ci-early ci-layout ci-equivalence
+.PHONY: ci-function ci-flow ci-early ci-layout ci-equivalence ci-eco-function ci-eco
 
 ci:
-	$(MAKE) -j 4 ci-function ci-early ci-layout ci-equivalence
+	$(MAKE) -j 5 ci-function ci-early ci-layout ci-equivalence ci-eco-function ci-eco
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 6 --out $(CI_OUT)/ci_function
@@ -83,6 +83,18 @@ ci-layout: ci-flow
 ci-equivalence: ci-flow
 	$(MAKE) equivalence
 
+# The ECO's function checks follow the release's, so that the two do not
+# share the cores. Its layout stage runs on the routed release database and
+# is held to its frozen start and proved equal to the patched RTL; its timing
+# and the rest are judged by make signoff.
+ci-eco-function: ci-function
+	$(MAKE) eco-function
+
+ci-eco: ci-flow
+	$(MAKE) eco-finish THREADS=4
+	signoff run $(ECO_CONFIG) --only frozen -j 2 --out $(CI_OUT)/ci_eco
+	$(MAKE) eco-equivalence
+
 # SIGN-OFF
 # Every stage from a clean checkout to GDS and views, then the whole sign-off
 # run and the project's own checks.
@@ -90,6 +102,7 @@ signoff: gds views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(CI_OUT)/$(TOP)
 	$(MAKE) check-floorplan check-clock equivalence check-scan check-reset bus-plan port-budget check-views census
 	tclsh scripts/slvt_share.tcl $(PNR_DIR)/6_final.v
+	$(MAKE) eco-signoff
 
 # BUS PLAN
 # Stations, layers, repeaters and slack of every bus segment on the routed

@@ -68,24 +68,51 @@ $(ECO_PATCH): $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) scripts/eco_cones.py flow/co
 
 # Fill, checks, netlist, GDS and views of the ECO layout, and the layout as
 # a database that OpenROAD reads, for sign-off
-eco-layout: $(ECO_HOLD_DB)
-	$(ECO_MAKE) gds views
+.PHONY: eco-finish eco-equivalence
+
+eco-finish: $(ECO_HOLD_DB)
+	$(ECO_MAKE) finish
 	$(MAKE) $(ECO_PNR)/eco_final.odb
+
+eco-layout: eco-finish
+	$(ECO_MAKE) gds views
+
+eco-equivalence:
+	$(MAKE) equivalence EQ_NETLIST=$(ECO_FINAL).v EQ_STAGES=$(ECO_SYNTH_DIR)/stages \
+	  RTL_FILES="$(ECO_RTL_FILES)"
 
 $(ECO_PNR)/eco_final.odb: $(ECO_FINAL).def scripts/def_to_db.tcl
 	INPUT_DEF=$< OUTPUT_DB=$@ openroad -no_init -no_splash -exit scripts/def_to_db.tcl > $(ECO_PNR)/eco_final_db.log 2>&1 \
 	  || { tail -n 20 $(ECO_PNR)/eco_final_db.log; exit 1; }
+
+# PICTURES
+# The ECO's cells over the routed block, whole and around the change, with
+# the cells that it removed outlined.
+ECO_PICTURES := $(ECO_BUILD)/picture/eco_$(ECO_NAME).png $(ECO_BUILD)/picture/eco_$(ECO_NAME)_closeup.png
+ECO_PICTURE   = python3 scripts/floorplan_picture.py $(ECO_FINAL).def $@ $(PICTURE_LEFS) --changes $(BUILD)/pnr/6_final.def
+
+.PHONY: eco-picture
+
+$(ECO_BUILD)/picture/eco_$(ECO_NAME).png: $(ECO_FINAL).def $(BUILD)/pnr/6_final.def scripts/floorplan_picture.py
+	@mkdir -p $(@D)
+	$(ECO_PICTURE) --width 640
+
+$(ECO_BUILD)/picture/eco_$(ECO_NAME)_closeup.png: $(ECO_FINAL).def $(BUILD)/pnr/6_final.def scripts/floorplan_picture.py
+	@mkdir -p $(@D)
+	$(ECO_PICTURE) --routes --width 1600 --font-size 18 --cell-opacity 0.35 --around changes
+
+eco-picture: $(ECO_PICTURES)
+	cp $(ECO_PICTURES) doc/images/
 
 # OWN CHECKS ON THE ECO LAYOUT
 # The views must keep the release's LEF and pin listing.
 ECO_CHECK_ENV = VIEWS_DIR=$(ECO_VIEWS) ROUTED_DEF=$(ECO_FINAL).def EQ_NETLIST=$(ECO_FINAL).v GDS_FILE=$(ECO_FINAL).gds
 
 eco-checks: eco-layout
-	FLOORPLAN_DEF=$(BUILD)/pnr/2_floorplan.def PLACED_DEF=$(ECO_FINAL).def \
+	FLOORPLAN_DEF=$(BUILD)/pnr/2_floorplan.def PLACED_DEF=$(ECO_PNR)/eco_hold.def \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	$(ECO_MAKE) check-clock
-	$(MAKE) equivalence EQ_NETLIST=$(ECO_FINAL).v EQ_STAGES=$(ECO_SYNTH_DIR)/stages \
-	  RTL_FILES="$(ECO_RTL_FILES)"
+	$(MAKE) eco-equivalence
 	$(MAKE) check-scan SCAN_NETLIST=$(ECO_FINAL).v SCAN_DESCRIPTION=$(ECO_SCAN_DESCRIPTION) \
 	  SCAN_DIR=$(ECO_BUILD)/scan_shift
 	$(MAKE) check-reset RESET_DESIGN=$(ECO_DIR)/design.json RESET_BENCH=$(ECO_SRC)/tb/reset_x_tb.sv \

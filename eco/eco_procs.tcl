@@ -418,6 +418,32 @@ proc eco_attach_clock {block leaves registers neighbours window cap} {
 
 # SCAN
 
+# Each new register takes its scan enable from the nearest scan register of
+# the start, which is a leaf of the scan_en tree.
+proc eco_connect_scan_enable {block registers} {
+  set sources {}
+  foreach inst [$block getInsts] {
+    set pin [$inst findITerm SE]
+    if {$pin ne "NULL" && [$pin getNet] ne "NULL" && [lsearch -exact $registers $inst] < 0} {
+      lappend sources [list {*}[eco_center $inst] [$pin getNet]]
+    }
+  }
+  foreach inst $registers {
+    lassign [eco_center $inst] x y
+    set best_distance 1e30
+    foreach source $sources {
+      lassign $source sx sy net
+      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $net
+      }
+    }
+    [$inst findITerm SE] connect $best
+    puts "eco: scan enable of [$inst getName] from [$best getName]"
+  }
+}
+
 proc eco_read_chains {path} {
   if {![file readable $path]} {
     error "eco: no scan description $path"
@@ -814,4 +840,21 @@ proc eco_give_back {block margin limit} {
     }
   }
   return $moves
+}
+
+# Paths below the margin that run through one of the ECO's cells, among the
+# worst thousand
+proc eco_paths_through {new side margin} {
+  set count 0
+  foreach path [find_timing_paths -path_delay $side -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max $margin] {
+    foreach point [get_property $path points] {
+      set inst [[get_property $point pin] instance]
+      if {$inst ne "NULL" && [dict exists $new [get_full_name $inst]]} {
+        incr count
+        break
+      }
+    }
+  }
+  return $count
 }

@@ -20,8 +20,50 @@ gds = "$layout.gds"
 start = "build/pnr/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9"]
-except = []
-reason = "to be filled from the ECO's cell list"
+# The removed cells are the ones that fed only the old inputs of the changed
+# registers, as the ECO script lists them ("eco: removed" in its log).
+except = [
+  "u_config_regs.mismatch_count*",
+  "_081132_", "_081136_", "_081139_", "_081143_", "_081145_", "_098174_", "_098177_", "_098179_",
+  "_098180_", "_098181_", "_098182_", "_098244_", "_098245_", "_098246_", "_098247_", "_098248_",
+  "_102405_", "_102426_", "_102480_", "_102910_", "_102917_", "_102919_", "_102920_", "_102921_",
+  "_102922_", "_102923_", "_102924_", "_102925_", "_102926_", "_102927_", "_102928_", "_102929_",
+  "_102930_", "_102931_", "_102932_", "_102933_", "_102934_", "_102935_", "_102936_", "_102937_",
+  "_102938_", "_102939_", "_102940_", "_102941_", "_102942_", "_102943_", "_102944_", "_102945_",
+  "_102969_", "_102970_", "_102971_", "_104479_", "_104480_", "_104481_", "_104482_", "_104483_",
+  "_104484_", "_104485_", "_104486_", "_105127_", "_105150_", "_105326_", "_105327_", "_105328_",
+  "_105476_", "_105504_", "_107505_", "_107506_", "_108467_", "_108470_", "_108601_", "_108602_",
+]
+reason = "the ECO's new registers (u_config_regs.mismatch_count) are new sinks on leaves of the clk tree; the other names are the cells of the changed registers' old fan-in cones (cfg_resp_err, cfg_resp_rdata[15:0]) that the ECO removed as dead"
+
+# ECO TARGETS
+# Nothing of the start moves, the change stays small, and the release's
+# margins hold: setup at least 10 ps at SS, hold at least 0.5 ps at FF and
+# the port registers within 41.7 ps of the mean.
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 1000
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2000
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.0005
+
+[[goal]]
+figure = "port_skew_ns"
+max = 0.0417
 
 # MODES
 

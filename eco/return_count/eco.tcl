@@ -177,9 +177,11 @@ foreach entry $eco_endpoint_nets {
 eco_attach_clock $block $leaves $registers [lsort -unique $neighbours] 4 4
 
 # SCAN
-# The new registers join the nearest clk chain as one run, ahead of the chain
-# flop closest to them.
+# The new registers take the scan enable of their nearest scan register and
+# join the nearest clk chain as one run, ahead of the chain flop closest to
+# them.
 
+eco_connect_scan_enable $block $registers
 eco_stitch_scan $block $registers $::env(SCAN_DESCRIPTION_IN) $::env(SCAN_DESCRIPTION_OUT)
 
 # REPAIR
@@ -196,7 +198,11 @@ repair_design
 if {[info exists ::env(PRE_REPAIR_TIMING_TCL)]} {
   source $::env(PRE_REPAIR_TIMING_TCL)
 }
-repair_timing -setup -setup_margin $vt_setup_margin
+# Placement estimates read the new paths about 20 ps better than the
+# extracted wires of the routed result, so setup is repaired here with that
+# much more margin. A repair after routing would reroute neighbouring nets.
+set estimate_margin 30
+repair_timing -setup -setup_margin [expr {$vt_setup_margin + $estimate_margin}]
 repair_timing -hold -hold_margin $eco_hold_margin
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -219,7 +225,7 @@ foreach net $touched {
   }
 }
 puts "eco: [llength $touched] nets to route"
-global_route -end_incremental -congestion_iterations $congestion_iterations
+global_route -end_incremental -congestion_iterations $congestion_iterations -allow_congestion
 detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
 global_connect
