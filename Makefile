@@ -84,13 +84,14 @@ ci-equivalence: ci-flow
 	$(MAKE) equivalence
 
 # The ECO's function checks follow the release's, so that the two do not
-# share the cores. Its layout stage runs on the routed release database and
+# share the cores, and both ECO targets take the patched copy made once. Its
+# layout stage runs on the routed release database and
 # is held to its frozen start and proved equal to the patched RTL; its timing
 # and the rest are judged by make signoff.
-ci-eco-function: ci-function
+ci-eco-function: ci-function eco-source
 	$(MAKE) eco-function
 
-ci-eco: ci-flow
+ci-eco: ci-flow eco-source
 	$(MAKE) eco-finish THREADS=4
 	signoff run $(ECO_CONFIG) --only frozen -j 2 --out $(CI_OUT)/ci_eco
 	$(MAKE) eco-equivalence

@@ -14,6 +14,35 @@ built the same layout), with the feedthrough bits in ten groups between power
 straps and each bit's stations in its pins' column. Each table names the file
 or the command it was read from.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with one functional ECO, ``return_count``, made on
+its routed database. For the chip it changes the following:
+
+* The APB map gains ``RET_MISMATCH_COUNT`` at 0x28, and an access to 0x28 no
+  longer completes with ``pslverr`` (*Axbridge-TLB interface*, section
+  "Registers"). Software that relied on an error at 0x28 now sees a completed
+  access.
+* The netlist, the SS and FF Liberty views and the SPEF are new, from the
+  ECO's layout (``make eco-layout`` writes them to
+  ``build/eco/return_count/views/``). The ECO added 218 cells and removed 72
+  inside the configuration registers, and moved 92 logic cells of the start
+  one threshold faster; no cell of release 1.1 moved.
+
+It does not change the following, which the ECO's own checks hold it to:
+
+* the pins, their order and the LEF abstract, which are byte for byte those
+  of release 1.1 (``make eco-checks``, ``eco-check-views``);
+* the outline, the placement of every start cell, the clock tree's cells and
+  places, and the M8 and M9 grid (sign-off's ``frozen`` check);
+* the latencies at the ports, the throughput and the port budgets; the
+  feedthrough's 300 station-to-station nets keep their wires
+  (``scripts/station_run_compare.py``).
+
+The figures in the sections below are those of release 1.1. Where the ECO
+moved one of them, the README's release 1.2 table gives both.
+
 Clocks
 ------
 

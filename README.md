@@ -9,15 +9,13 @@ a return-address check, a two-station feedthrough of the 300-bit L2 cache
 bus, and an APB slave on its own clock. It is one flat ASAP7 block at
 1.2 GHz (833.33 ps), routed to GDS.
 
-**Status: signed off, release 1.1.** The whole sign-off run R10,
-`make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit
-`20be346` with an empty build folder, gave SIGNOFF PASS (28 checks passed; frozen,
-antenna, rebuilt, levels and faults not applicable, record written by that
-run), and the project's own
-checks pass on the same layout. The release run R11, `signoff run --release`
-on commit `db64cf2` with that build and the recorded figures, gave
-SIGNOFF PASS (29 checks passed, `record` compared
-with 22 of 22 items). What stays open is listed under "Status" below.
+**Status: release 1.2 in progress.** Release 1.2 is release 1.1 with one
+functional ECO, `return_count`, which adds the `RET_MISMATCH_COUNT` register
+at 0x28 by a script on the routed release 1.1 database. The ECO's layout
+passes its own checks (trial E7), and its first whole sign-off run R13 is
+recorded in [runs/r13_eco_return_count.rst](runs/r13_eco_return_count.rst).
+Release 1.1 stays signed off (R10, R11) and is rebuilt byte for byte by the
+same `make`; what stays open is listed under "Status" below.
 
 ![Routed block, floorplan view](doc/images/layout.png)
 
@@ -25,6 +23,58 @@ The picture is the routed block of release 1.1 (run R8, the same layout as
 R10), drawn by `make readme-picture`: the L2 macro columns 0 to 5 with their
 ways, the walk-cache column, the feedthrough with its two stations and its
 run on M7, and the pin groups on each edge.
+
+## Release 1.2: the ECO return_count
+
+The ECO counts the return-check results with `dc_ret_result_mismatch` = 1
+in a new register at 0x28 (*Axbridge-TLB interface*, section "Registers"),
+and an access to 0x28 no longer completes with `pslverr`. The frozen RTL,
+bench, constraints and flow of `v1.1` stay as tagged:
+
+- `eco/return_count/rtl.patch` and `test.patch` are applied by `make` to a
+  copy in `build/eco/return_count/src/`; the test patch holds the reference
+  model of the register, the APB checks of every access, the directed cases
+  (in the `apb` run) and the completion check held until reset has acted,
+  a bench erratum of release 1.1 found in run R12.
+- The patched RTL goes through the release's synthesis script, and
+  `scripts/eco_cones.py` compares the two syntheses by random simulation
+  of every register's cone: 17 registers changed and 16 are new, with 192
+  cone cells.
+- `eco/return_count/eco.tcl` brings those cones into the release 1.1
+  database, removes the 72 cells left dead, places the new cells in free
+  rows with every start cell locked, puts the new registers on `clk` leaves
+  of the changed registers' latency and stitches them into scan chain 8,
+  repairs their setup and routes incrementally. `eco/eco_setup.tcl` and
+  `eco/eco_hold.tcl` repair on extracted wires, one corner a session, only
+  where a path through the ECO's cells misses its margin, and move start
+  cells on paths that the ECO's wires slowed one threshold faster.
+- `signoff/axbridge_tlb_return_count.toml` includes the same locked limits,
+  points at the patched RTL and bench and at the ECO's netlist, database,
+  DEF and GDS, and holds the ECO to its start with a `[frozen]` table and
+  its own goals.
+
+![The ECO's cells on the routed block](doc/images/eco_return_count.png)
+
+The ECO's cells (yellow) and the start cells it removed (magenta outlines)
+in the channel beside column 5, drawn by `make eco-picture` from the ECO's
+DEF against release 1.1's; `doc/images/eco_return_count_closeup.png` shows
+them with their wires.
+
+| figure | release 1.1 (R10) | ECO (E7) | target |
+|---|---|---|---|
+| cells added / removed | -- | 218 / 72 | at most 1,000 added |
+| start cells moved | -- | 0 | none |
+| start cells resized | -- | 92, one threshold faster, same footprint | (reported) |
+| nets routed by the ECO | -- | 383 | at most 2,000 rerouted |
+| station-to-station nets of the feedthrough | 300 | 300, wires unchanged | unchanged |
+| routed cells | 81,553 | 81,699 | |
+| setup at SS, the flow | +14.7 ps | +15.0 ps | at least +10 ps at sign-off |
+| hold at FF, the flow | +4.7 ps | +4.7 ps | at least +0.5 ps at sign-off |
+| port registers at SS, own clock report | -38.0 ps | -38.0 ps | within 41.7 ps |
+| scan chains | 16 | 16, chain 8 of 963 flops | every chain shifts |
+
+Sign-off's figures of the ECO (frozen, slack, port skew, power and drop)
+come from its whole run and are added to this table with the run's name.
 
 ## Release 1.1
 
@@ -118,9 +168,51 @@ estimate, and DRC and LVS take them as black boxes.
 ## Status
 
 The RTL is frozen at commit `d63b059`; later RTL changes need a reason
-from a report, a review or a failing test. None was made.
+from a report, a review or a failing test. None was made to `rtl/`; the
+functional change of release 1.2 is the ECO patch in `eco/return_count/`.
 
-Closed:
+Release 1.2, closed:
+
+- The scan shift check compares every chain's flops and their order with a
+  scan description: the one written from the netlist stitched at placement
+  for release 1.1, and the ECO's own for its layout. A dropped flop and a
+  swapped pair fail ([runs/own_checks.rst](runs/own_checks.rst)).
+- The gate-simulation failure of clock gating in synthesis (release 1.1,
+  `completion port 3 tag 16 with no MISS outstanding` at cycle 0) has its
+  cause: the bench judged a valid completion before reset had acted, and
+  the RTL and the release 1.1 netlists fail the same way from other random
+  starts ([runs/r12_clock_gating_gatesim.rst](runs/r12_clock_gating_gatesim.rst)).
+  The ECO's test patch carries the fix. Clock gating in synthesis is open to
+  a later power release once the fixed bench is in it.
+- The ECO `return_count`: RTL and test patches, the cone patch, the ECO
+  script and its repair rounds, its own sign-off configuration, the
+  pictures, the integration notes' release 1.2 section and the interface's
+  register (run record [runs/r13_eco_return_count.rst](runs/r13_eco_return_count.rst)).
+- The ECO's function checks on the patched RTL: twelve bench runs, coverage
+  99.5% of lines and 99.0% of branches, mutants 30 of 30 and 18 of 20 in
+  the default draw (the survivors are release 1.1's).
+- The pending rows of the project's own figures take keys without a colon.
+
+Release 1.2, open:
+
+- The whole run of both configurations from a clean checkout with
+  `--record`, and `signoff run --release` on both, are not yet recorded, so
+  release 1.2 is not tagged.
+- The ECO's figures in its table are the flow's (E7); sign-off's come with
+  the whole run.
+- The bench erratum stays in release 1.1's frozen bench: a random start
+  can still fail its gate simulation (the latency run failed from 5 and 3
+  of 60 starts on the synthesized and routed netlists of release 1.1 in R12).
+- The cone patch finds changed registers by random simulation, which can
+  miss a difference that only rare patterns reach; the equivalence proof of
+  the ECO's netlist against the patched synthesis is what closes it.
+- No mutant of either draw fell in the new counter; the directed cases and
+  eleven hand-made wrong variants of the RTL are the evidence for it
+  (`tests/cases/return_mismatch_count.rst`).
+- The ECO's threshold give-back moved 92 logic cells of the start one
+  threshold faster, which sign-off counts as resized.
+
+Release 1.1, closed:
 
 - Specification, interface, design-review table, protocol models and
   integration notes in [doc/](doc/) and `protocol/` (`make model`); the bus
@@ -159,13 +251,14 @@ Closed:
   early run, its placement, macro, grid, routing and slack checks, and
   equivalence of the routed netlist side by side.
 
-Open:
+Release 1.1, open:
 
 - Standard-cell power of the workload run is 3.9% below release 1.0,
   short of the 10% target (`signoff/pending`, run R8). Clock gating of the
   register enables in synthesis saved 2.4 mW on the registers but failed
   sign-off's gate simulation of the synthesized netlist from one random
-  start, for a cause not found, and was taken back. Most of the rest is
+  start and was taken back; run R12 later found the cause in the bench.
+  Most of the rest is
   clocked every cycle by the frozen RTL: the L2 ways' write-data and
   read-data registers and the feedthrough stations.
 - Global routing counts 744 tracks over the capacity left by its 25% layer
@@ -184,11 +277,6 @@ Open:
   run R8): the ECO's hold margin and the bound on station 1's lead, which
   the first whole run R9 and the stopped run T8 called for, took back part
   of the trials' gain.
-- The scan shift check compares the flops of every chain, in order, with the
-  chains as stitched at placement, and fails on a flop that drops out of a
-  chain, is added or changes places ([runs/own_checks.rst](runs/own_checks.rst)).
-  A netlist changed after placement, such as by a functional ECO, must be
-  checked against a scan description written for it.
 - Mutants: three survivors stay listed as weaknesses that the interface
   allows (`walk_sequencer.sv:328`, two over-wide L1 invalidation compares of
   the second draw); two default-draw survivors are proved equivalent by
@@ -221,6 +309,10 @@ The test command, which CI runs, is
 | `make power-sources` | sign-off feed points at the bump grid, after a layout change |
 | `make signoff` | everything from a clean checkout, the whole sign-off run and the own checks (`SIGNOFF_ARGS=--record` records `runs/signoff.csv`) |
 | `make model` | the protocol models (not in CI) |
+| `make eco-source eco-function` | the ECO's patched copy of the RTL and bench, and its function checks |
+| `make eco-layout` | the ECO on the release 1.1 database, to GDS and views in `build/eco/return_count/` |
+| `make eco-checks eco-picture` | the own checks on the ECO's layout, and its pictures |
+| `make eco-signoff` | the ECO's sign-off run and own checks (`make signoff` runs it after the release's) |
 
 `build/` may be a link to a cache folder. Every stage is redone when the
 content of its inputs changes.
