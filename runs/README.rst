@@ -11,7 +11,9 @@ left by the 25% layer adjustment; every such edge still had free tracks,
 and detailed routing ended with 0 violations each time. The way-strip and
 merge trials of R5 are in its record. The trials T4 to T7 of release 1.1 ran
 in scratch checkouts from synthesis on; their ranges and each trial's figures
-are in the records of R8, the layout of release 1.1.
+are in the records of R8, the layout of release 1.1. The ECO trials E1 to
+E7 ran on the rebuilt R10 layout; the E1-E6 row gives the worst of them, and
+each trial's figures are in its record.
 
 =====  ==========  ================  =========  =========  ==========  ========  =====  ==========  ===========================
 run    commit      stage reached     WNS (ps)   TNS (ps)   hold (ps)   overflow  DRC    area (um2)  record
@@ -39,4 +41,6 @@ T8     2153dba     sign-off (flow)   +15.0      0          +5.0 (FF)   299      
 R10    20be346     sign-off (whole)  +12.8      0          +0.9 (FF)   744       0      12,277      `r9_r11_signoff.rst`
 R11    db64cf2     release           +12.8      0          +0.9 (FF)   744       0      12,277      `r9_r11_signoff.rst`
 R12    (working)   gate simulation   --         --         --          --        --     --          `r12_clock_gating_gatesim.rst`
+E1-E6  (working)   ECO final         -65.4      --         +4.4 (FF)   --        0      --          `r13_eco_return_count.rst`
+E7     034b350     ECO final         +15.0      0          +4.7 (FF)   --        0      12,295      `r13_eco_return_count.rst`
 =====  ==========  ================  =========  =========  ==========  ========  =====  ==========  ===========================

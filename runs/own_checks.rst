@@ -207,3 +207,43 @@ position. A description that is missing stops make, and a path that can't
 be read fails the script (``SCAN FAIL: build/bad can't be read``). A
 placement netlist with an open chain gives no description (``FAIL chain 6:
 411 flops, then open at _008350_``).
+
+Checks of the ECO return_count
+------------------------------
+
+The ECO's layout runs the same own checks as the release's (``make
+eco-checks``), with the ECO's netlist, DEF, SPEF and views, and two more
+checks.
+
+The feedthrough's station-to-station run (``scripts/station_run_compare.py``)
+compares the connections and routed wiring of every net that reaches a D
+pin of a station 2 register in the start DEF with the same net in the ECO's
+DEF. It failed on the layouts of trials E5 and E6, whose repair rounds
+rerouted nets around their overflow, and named the nets::
+
+    FAIL station run: _022116_ changed its connections or wiring
+
+    FAIL station run: _016889_ changed its connections or wiring
+    FAIL station run: _026427_ changed its connections or wiring
+
+On E7 it gives ``PASS station run: 300 nets with the same connections and
+wiring``.
+
+The four-state reset check of the ECO runs the patched RTL with the patched
+copy of its bench, which also reads 0x28 once both resets have acted and
+fails if the access does not complete within 12 ``pclk`` cycles or returns
+anything but ``prdata`` 0 and ``pslverr`` 0. It passes on the patched RTL
+(``RESET X PASS: 406 clk and 32 pclk cycles, no control output unknown after
+reset acted, 0x28 reads 00000000``) and failed on a copy of
+``config_regs.sv`` whose count had no reset::
+
+    ERROR pclk cycle 14: RET_MISMATCH_COUNT read gave prdata 0000xxxx pslverr 0
+    RESET X FAIL
+
+It also failed on a bridge that never raised ``pready`` and on the frozen
+RTL of release 1.1, which answers 0x28 with ``pslverr`` 1. The ECO's scan
+shift runs against the scan description that the ECO script writes, with
+its 16 registers in chain 8. Before the ECO connected their scan enable, it
+failed on that chain (``chain 8: length 963, unknown, FAIL (1 bits wrong, no
+delay fits)``), and equivalence of the ECO's netlist failed at once on the
+open ``SE`` pin.

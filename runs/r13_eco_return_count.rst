@@ -113,3 +113,35 @@ the routed netlist with the patched RTL (exit 0 after 40 s), scan shift
 through the 16 chains against the ECO's own description (chain 8 of 963
 flops), the four-state reset check with a read of 0x28 after reset, and the
 bus plan (the station run unchanged, 300 bits in their pin columns).
+
+Bus plan before and after
+-------------------------
+
+Each bus segment's worst slack in ps, setup at SS and hold at FF, each corner
+in a session of its own: release 1.1 from ``make bus-plan`` on the rebuilt
+R10 layout, the ECO from ``make eco-bus-plan`` on E7. The feedthrough's
+station-to-station run keeps its wires (``scripts/station_run_compare.py``:
+300 nets with the same connections and wiring), and its slack is unchanged.
+The gains on the L2 address, walker and data-cache inputs are the threshold
+give-back; the data-cache outputs lost 7.6 ps to wires rerouted around the
+ECO's cells and keep 79.9 ps.
+
+==================  ============================================  ==========  ==========  ==========  ==========
+bus                 segment                                       setup 1.1   setup ECO   hold 1.1    hold ECO
+==================  ============================================  ==========  ==========  ==========  ==========
+feedthrough         north pins to station 1                       291.1       290.6       7.9         7.9
+feedthrough         station 1 to station 2                        459.3       459.3       50.6        50.6
+feedthrough         station 2 to south pins                       229.8       230.3       57.6        57.5
+l2 address          request to macro input registers              15.8        20.3        52.1        40.8
+l2 address          macro input registers to macro pins           432.1       432.1       4.7         4.6
+l2 read data        macro read data to capture registers          16.8        16.8        139.5       138.9
+l2 read data        capture registers to result register          26.6        27.3        48.8        48.8
+l2 read data        macro read data to array read register        49.4        50.5        194.6       193.6
+walker link         response and ready inputs to registers        14.7        27.4        13.5        13.5
+walker link         registers to request and ready outputs        73.1        72.6        60.2        60.2
+walker link         walk request, miss queue to walk sequencer    18.2        18.2        69.3        69.3
+walker link         walk result, walk sequencer to miss queue     60.7        60.3        29.0        29.0
+data cache return   response inputs to registers                  15.4        18.9        9.0         9.0
+data cache return   return-check inputs to registers              96.9        96.4        10.6        10.7
+data cache return   registers to ready and result outputs         87.5        79.9        58.3        58.3
+==================  ============================================  ==========  ==========  ==========  ==========
