@@ -211,6 +211,8 @@ Release 1.2, open:
   (`tests/cases/return_mismatch_count.rst`).
 - The ECO's threshold give-back moved 92 logic cells of the start one
   threshold faster, which sign-off counts as resized.
+- `tb/README.rst`, frozen with the bench, still gives the scan shift
+  script's usage without the scan description that it now requires.
 
 Release 1.1, closed:
 
