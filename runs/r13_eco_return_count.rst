@@ -8,7 +8,8 @@ to a copy, synthesizes the patched RTL with the release's script, compares
 the two syntheses and runs the ECO script and its two repair rounds on the
 rebuilt release 1.1 database. The trials E1 to E7 ran in the working build
 on the layout of R10, which ``make`` rebuilt byte for byte (the same
-``6_final.v`` as R10). R13 is the ECO's first whole sign-off run.
+``6_final.v`` as R10). R13 is the whole run of both configurations from a
+clean checkout.
 
 The patch
 ---------
@@ -145,3 +146,29 @@ data cache return   response inputs to registers                  15.4        18
 data cache return   return-check inputs to registers              96.9        96.4        10.6        10.7
 data cache return   registers to ready and result outputs         87.5        79.9        58.3        58.3
 ==================  ============================================  ==========  ==========  ==========  ==========
+
+Run R13
+-------
+
+``make signoff SIGNOFF_ARGS=--record THREADS=8`` on a clean checkout of
+``034b350`` with an empty build folder rebuilt release 1.1 and the ECO on it
+(``runs/r13_signoff_excerpt.txt``)::
+
+    SIGNOFF PASS axbridge_tlb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS  frozen       9 of 9 items passed, 636 s
+            note: placement: frozen.except allows 72 changes
+            note: clock_tree: frozen.except allows 16 changes
+    PASS  goals        11 of 11 items passed, 0 s
+    SIGNOFF PASS axbridge_tlb_return_count: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The release's record came out unchanged from R10, figure for figure, and
+the ECO's rows were added to ``runs/signoff.csv``. The ECO's netlist and DEF
+equal those of E7 byte for byte. Sign-off's frozen figures: 218 cells added,
+72 removed, 92 resized (the give-back's threshold moves), 0 moved and 624
+nets rerouted. Setup at SS is +20.8 ps (an L2 tag macro's read data into
+its capture register, on the macro's typical view), hold at FF +0.9 ps on
+the release's L1 scan path, port skew 38.5 ps at station 1, total power
+192.1 mW against 192.0 mW and the drop 2.33% against 2.33%. Gate
+simulation passed 24 of 24 runs, among them the apb run of 86,417 cycles
+with the saturation case. The whole run took about three hours beside the
+CI trial of ``034b350``.

@@ -9,13 +9,19 @@ a return-address check, a two-station feedthrough of the 300-bit L2 cache
 bus, and an APB slave on its own clock. It is one flat ASAP7 block at
 1.2 GHz (833.33 ps), routed to GDS.
 
-**Status: release 1.2 in progress.** Release 1.2 is release 1.1 with one
-functional ECO, `return_count`, which adds the `RET_MISMATCH_COUNT` register
-at 0x28 by a script on the routed release 1.1 database. The ECO's layout
-passes its own checks (trial E7), and its first whole sign-off run R13 is
-recorded in [runs/r13_eco_return_count.rst](runs/r13_eco_return_count.rst).
-Release 1.1 stays signed off (R10, R11) and is rebuilt byte for byte by the
-same `make`; what stays open is listed under "Status" below.
+**Status: release 1.2 signed off by its whole run, release runs not yet
+made.** Release 1.2 is release 1.1 with one functional ECO, `return_count`,
+which adds the `RET_MISMATCH_COUNT` register at 0x28 by a script on the
+routed release 1.1 database. The whole run R13, `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of commit `034b350` with an
+empty build folder, rebuilt the release 1.1 database and the ECO on it and
+gave SIGNOFF PASS for both configurations: the release's with 28 checks
+passed and its record unchanged from R10, the ECO's with 29 checks passed
+and its record written ([excerpt](runs/r13_signoff_excerpt.txt)). The
+commits after `034b350` change documents and CI only. `signoff run
+--release` has not yet been run on either configuration, so release 1.2 is
+not tagged; release 1.1 stays at `v1.1`. What stays open is listed under
+"Status" below.
 
 ![Routed block, floorplan view](doc/images/layout.png)
 
@@ -60,21 +66,32 @@ in the channel beside column 5, drawn by `make eco-picture` from the ECO's
 DEF against release 1.1's; `doc/images/eco_return_count_closeup.png` shows
 them with their wires.
 
-| figure | release 1.1 (R10) | ECO (E7) | target |
+| figure | release 1.1 (R13) | ECO (R13) | target |
 |---|---|---|---|
 | cells added / removed | -- | 218 / 72 | at most 1,000 added |
 | start cells moved | -- | 0 | none |
 | start cells resized | -- | 92, one threshold faster, same footprint | (reported) |
-| nets routed by the ECO | -- | 383 | at most 2,000 rerouted |
+| nets rerouted | -- | 624 | at most 2,000 |
 | station-to-station nets of the feedthrough | 300 | 300, wires unchanged | unchanged |
 | routed cells | 81,553 | 81,699 | |
-| setup at SS, the flow | +14.7 ps | +15.0 ps | at least +10 ps at sign-off |
-| hold at FF, the flow | +4.7 ps | +4.7 ps | at least +0.5 ps at sign-off |
-| port registers at SS, own clock report | -38.0 ps | -38.0 ps | within 41.7 ps |
+| setup at SS, func | +12.8 ps (`ptw_resp_valid` into the walk sequencer) | +20.8 ps (an L2 tag macro's read data, an estimate) | at least +10 ps |
+| hold at FF, func | +0.9 ps (an L1 scan path) | +0.9 ps (the same path) | at least +0.5 ps |
+| hold at the port registers, FF | +7.0 ps or more | +7.1 ps or more (`agu1_vaddr[18]`) | at least +6 ps |
+| port skew at SS | 38.5 ps (station 1) | 38.5 ps (station 1) | at most 41.7 ps |
+| total power, workload run | 192.0 mW | 192.1 mW | (for IR) |
+| standard-cell power (clock, registers, logic) | 6.10, 14.38, 18.45 mW | 6.11, 14.40, 18.47 mW | |
+| static IR drop, VSS | 2.33% | 2.33% | at most 3% |
 | scan chains | 16 | 16, chain 8 of 963 flops | every chain shifts |
+| coverage, mutants | 99.5% / 99.0%; 29 of 30, 18 of 20 | 99.5% / 99.0%; 30 of 30, 18 of 20 | 90%; 85% and 70% |
 
-Sign-off's figures of the ECO (frozen, slack, port skew, power and drop)
-come from its whole run and are added to this table with the run's name.
+The figures are sign-off's (report.json of each configuration in R13),
+but for the station-to-station nets (`scripts/station_run_compare.py`), the
+port registers' hold (`make port-budget`, `make eco-port-budget`) and the
+scan chains (`make check-scan` and the ECO's own scan check). Setup rose
+because the threshold give-back also moved the cells of the release's
+worst path (`ptw_resp_valid` into the walk sequencer) one threshold faster;
+the ECO's worst setup path is now a macro path, whose SRAM view is typical
+only.
 
 ## Release 1.1
 
@@ -195,11 +212,8 @@ Release 1.2, closed:
 
 Release 1.2, open:
 
-- The whole run of both configurations from a clean checkout with
-  `--record`, and `signoff run --release` on both, are not yet recorded, so
-  release 1.2 is not tagged.
-- The ECO's figures in its table are the flow's (E7); sign-off's come with
-  the whole run.
+- `signoff run --release` on both configurations is not yet run, so
+  release 1.2 is not tagged. The whole run R13 passed for both.
 - The bench erratum stays in release 1.1's frozen bench: a random start
   can still fail its gate simulation (the latency run failed from 5 and 3
   of 60 starts on the synthesized and routed netlists of release 1.1 in R12).
