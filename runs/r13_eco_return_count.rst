@@ -170,5 +170,11 @@ its capture register, on the macro's typical view), hold at FF +0.9 ps on
 the release's L1 scan path, port skew 38.5 ps at station 1, total power
 192.1 mW against 192.0 mW and the drop 2.33% against 2.33%. Gate
 simulation passed 24 of 24 runs, among them the apb run of 86,417 cycles
-with the saturation case. The whole run took about three hours beside the
-CI trial of ``034b350``.
+with the saturation case. The own checks that ``make signoff`` runs after
+each configuration passed on both layouts; on the ECO's: floorplan (12
+items), clock report at three corners, equivalence with the patched RTL
+(exit 0), scan shift (16 chains), reset with the read of 0x28, bus plan at
+both corners, port budgets, views (32 of 32, LEF and pin listing equal to
+release 1.1's), census (3,169 hold cells, as in release 1.1) and SLVT share
+4.1%. The whole run took 3 h 22 min (exit 0), partly beside the CI trial of
+``034b350``.
