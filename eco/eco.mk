@@ -163,6 +163,13 @@ eco-signoff: eco-layout
 	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)_$(ECO_NAME)
 	$(MAKE) eco-checks
 
+# Hand-made mutants of the new counter and its decode, each run on the
+# patched bench; every one must be caught.
+.PHONY: eco-counter-mutants
+
+eco-counter-mutants:
+	COUNTER_MUTANTS_DIR=$(ECO_BUILD)/counter_mutants scripts/counter_mutants.sh $(ECO_DIR)/counter_mutants.txt
+
 include tools/eco.mk
 
 endif

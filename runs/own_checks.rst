@@ -247,3 +247,38 @@ its 16 registers in chain 8. Before the ECO connected their scan enable, it
 failed on that chain (``chain 8: length 963, unknown, FAIL (1 bits wrong, no
 delay fits)``), and equivalence of the ECO's netlist failed at once on the
 open ``SE`` pin.
+
+Counter mutants of the ECO
+--------------------------
+
+`make eco-counter-mutants` applies each line of
+`eco/return_count/counter_mutants.txt` (an exact text of the patched
+`rtl/config_regs.sv`, found once, and its replacement) to its own patched
+copy and runs the listed bench runs (`apb`, and `resets` with seed 3 for the
+two reset mutants); the unmutated copy must pass first. Run on 99fe1f9's
+patch, 4 jobs: 15 of 15 caught in 20 s.
+
+=======================  =======================================  ======================================
+mutant                   change                                   first failure (apb run)
+=======================  =======================================  ======================================
+saturation_removed       count wraps at 0xFFFF                    cycle 68962, reads 00000000
+saturation_early         stops at 0xFFFE                          cycle 68842, reads 0000fffe
+clear_drops_result       clear leaves 0 in a mismatch cycle       cycle 70006, reads 00000000
+count_over_clear         count wins over the clear                cycle 70006, reads 0000ffff
+count_every_cycle        counts without a mismatch                cycle 1099, reads 00000413
+count_inverse            counts cycles without a mismatch         cycle 1099, reads 00000359
+step_of_two              adds 2 a mismatch                        cycle 1099, reads 00000174
+read_high_half           count in bits 31:16                      cycle 1099, reads 00ba0000
+read_sign_extended       bits 31:16 copy bit 15                   cycle 55565, reads ffffccd6
+address_dropped          0x28 not a listed address                0x28 completes with pslverr
+address_widened          0x2C listed as well                      0x2C completes without pslverr
+no_core_reset            rst keeps the count                      cycle 1099, reads 0000xxxx
+reset_at_power_up_only   rst clears only an unknown count         cycle 74880, reads 00000317
+clear_on_any_write       any listed write clears                  cycle 55565, reads 000000e4
+clear_on_read            a read of 0x28 clears                    cycle 55637, reads 00000048
+=======================  =======================================  ======================================
+
+Seen to fail: a scratch list with a comment-only change and a text that is
+not in the file gave "survived" and "error" for them, "14 of 16 caught" and
+exit 1. The path where the unmutated copy fails was not exercised. The
+`resets` run passed with both reset mutants, so it adds nothing here.
