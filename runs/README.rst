@@ -44,4 +44,5 @@ R12    (working)   gate simulation   --         --         --          --       
 E1-E6  (working)   ECO final         -65.4      --         +4.4 (FF)   --        0      --          `r13_eco_return_count.rst`
 E7     034b350     ECO final         +15.0      0          +4.7 (FF)   --        0      12,295      `r13_eco_return_count.rst`
 R13    034b350     sign-off (whole)  +20.8      0          +0.9 (FF)   --        0      12,295      `r13_eco_return_count.rst`
+R14    99fe1f9     release (whole)   +20.8      0          +0.9 (FF)   --        0      12,295      `r14_release_excerpt.txt`
 =====  ==========  ================  =========  =========  ==========  ========  =====  ==========  ===========================

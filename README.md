@@ -9,19 +9,23 @@ a return-address check, a two-station feedthrough of the 300-bit L2 cache
 bus, and an APB slave on its own clock. It is one flat ASAP7 block at
 1.2 GHz (833.33 ps), routed to GDS.
 
-**Status: release 1.2 signed off by its whole run, release runs not yet
-made.** Release 1.2 is release 1.1 with one functional ECO, `return_count`,
-which adds the `RET_MISMATCH_COUNT` register at 0x28 by a script on the
-routed release 1.1 database. The whole run R13, `make signoff
+**Status: release 1.2 is signed off and tagged `v1.2` (commit
+`99fe1f9`).** Release 1.2 is release 1.1 with one functional ECO,
+`return_count`, which adds the `RET_MISMATCH_COUNT` register at 0x28 by a
+script on the routed release 1.1 database. The whole run R13, `make signoff
 SIGNOFF_ARGS=--record` from a clean checkout of commit `034b350` with an
 empty build folder, rebuilt the release 1.1 database and the ECO on it and
-gave SIGNOFF PASS for both configurations: the release's with 28 checks
-passed and its record unchanged from R10, the ECO's with 29 checks passed
-and its record written ([excerpt](runs/r13_signoff_excerpt.txt)). The
-commits after `034b350` change documents and CI only. `signoff run
---release` has not yet been run on either configuration, so release 1.2 is
-not tagged; release 1.1 stays at `v1.1`. What stays open is listed under
-"Status" below.
+gave SIGNOFF PASS for both configurations and wrote the ECO's record
+([excerpt](runs/r13_signoff_excerpt.txt)). The release run R14, `make
+signoff SIGNOFF_ARGS=--release` from a clean checkout of `99fe1f9` (R13's
+inputs with the record committed) with an empty build folder, rebuilt both
+layouts again and gave SIGNOFF PASS under the release bars for both: 29
+checks passed for release 1.1 and 30 for the ECO, each record compared, and
+the own checks of both layouts passed
+([excerpt](runs/r14_release_excerpt.txt)). R14's figures equal R13's.
+Tags are not carried by every checkout: `git tag v1.2 99fe1f9`, `git tag
+v1.1 a5d4379` and `git tag v1.0 fa3b4d1` set them again. What stays open
+is listed under "Status" below.
 
 ![Routed block, floorplan view](doc/images/layout.png)
 
@@ -66,7 +70,7 @@ in the channel beside column 5, drawn by `make eco-picture` from the ECO's
 DEF against release 1.1's; `doc/images/eco_return_count_closeup.png` shows
 them with their wires.
 
-| figure | release 1.1 (R13) | ECO (R13) | target |
+| figure | release 1.1 (R13, R14) | ECO (R13, R14) | target |
 |---|---|---|---|
 | cells added / removed | -- | 218 / 72 | at most 1,000 added |
 | start cells moved | -- | 0 | none |
@@ -84,7 +88,8 @@ them with their wires.
 | scan chains | 16 | 16, chain 8 of 963 flops | every chain shifts |
 | coverage, mutants | 99.5% / 99.0%; 29 of 30, 18 of 20 | 99.5% / 99.0%; 30 of 30, 18 of 20 | 90%; 85% and 70% |
 
-The figures are sign-off's (report.json of each configuration in R13),
+The figures are sign-off's (report.json of each configuration in R13,
+and the same in R14),
 but for the station-to-station nets (`scripts/station_run_compare.py`), the
 port registers' hold (`make port-budget`, `make eco-port-budget`) and the
 scan chains (`make check-scan` and the ECO's own scan check). Setup rose
@@ -190,6 +195,9 @@ functional change of release 1.2 is the ECO patch in `eco/return_count/`.
 
 Release 1.2, closed:
 
+- Sign-off of both configurations: the whole run R13 with record and the
+  release run R14, each from a clean checkout with an empty build folder.
+  Release 1.2 is tagged `v1.2` on `99fe1f9`, the commit of R14.
 - The scan shift check compares every chain's flops and their order with a
   scan description: the one written from the netlist stitched at placement
   for release 1.1, and the ECO's own for its layout. A dropped flop and a
@@ -212,17 +220,21 @@ Release 1.2, closed:
 
 Release 1.2, open:
 
-- `signoff run --release` on both configurations is not yet run, so
-  release 1.2 is not tagged. The whole run R13 passed for both.
 - The bench erratum stays in release 1.1's frozen bench: a random start
   can still fail its gate simulation (the latency run failed from 5 and 3
   of 60 starts on the synthesized and routed netlists of release 1.1 in R12).
 - The cone patch finds changed registers by random simulation, which can
   miss a difference that only rare patterns reach; the equivalence proof of
   the ECO's netlist against the patched synthesis is what closes it.
-- No mutant of either draw fell in the new counter; the directed cases and
-  eleven hand-made wrong variants of the RTL are the evidence for it
-  (`tests/cases/return_mismatch_count.rst`).
+- No mutant of sign-off's draws falls in the new counter. `make
+  eco-counter-mutants` stands in for it: 15 hand-made mutants of the
+  counter and its decode (`eco/return_count/counter_mutants.txt`), each run
+  on the patched bench, all 15 caught in 20 s; a comment-only change is
+  reported as a survivor and fails the check
+  ([runs/own_checks.rst](runs/own_checks.rst)). It has no mutant of the
+  `RET_EN` rule or of the APB-only reset, which lie outside the register
+  file, and the `resets` run reads no 0x28 after a core reset, so only the
+  `apb` run's reset case checks that. It is not part of CI or `make signoff`.
 - The ECO's threshold give-back moved 92 logic cells of the start one
   threshold faster, which sign-off counts as resized.
 - `tb/README.rst`, frozen with the bench, still gives the scan shift
