@@ -48,6 +48,9 @@ package axbridge_ref;
   localparam logic [11:0] REG_ARRAY_CMD      = 12'h01C;
   localparam logic [11:0] REG_ARRAY_RDATA_LO = 12'h020;
   localparam logic [11:0] REG_ARRAY_RDATA_HI = 12'h024;
+  localparam logic [11:0] REG_RET_MISMATCH_COUNT = 12'h028;
+
+  localparam int COUNT_LIMIT = 16'hFFFF;
 
   typedef struct {
     bit        walk_error;
@@ -77,6 +80,11 @@ package axbridge_ref;
     return a.walk_error == b.walk_error && a.present == b.present && a.paddr == b.paddr
         && a.write == b.write && a.shadow == b.shadow && a.accessed == b.accessed
         && a.dirty == b.dirty && a.size == b.size && a.entry_addr == b.entry_addr;
+  endfunction
+
+  // Addresses of the register map; any other completes with pslverr.
+  function automatic bit register_listed(logic [11:0] addr);
+    return addr[11:2] <= REG_RET_MISMATCH_COUNT[11:2];
   endfunction
 
   function automatic bit is_token(logic [2:0] kind);
@@ -467,6 +475,105 @@ package axbridge_ref;
         if (same_translation(results[i], tr)) return;
       end
       results.push_back(tr);
+    endfunction
+
+  endclass
+
+  // A clear of the return mismatch count, by a write or by a core reset, that
+  // acted in one cycle of low to high.
+  typedef struct {
+    int low;
+    int high;
+    bit optional;      // a write cut by an APB reset, performed or not
+  } count_clear_t;
+
+  // Return mismatch count against the result output of every cycle. A read
+  // is judged against every count that its own span and the spans of the
+  // clears before it allow.
+  class mismatch_count;
+    int           totals[$];   // counted results before each cycle
+    count_clear_t clears[$];   // in the order of their last cycle
+
+    function new();
+      totals.push_back(0);
+    endfunction
+
+    // Called once a cycle from cycle 0 with dc_ret_result_mismatch.
+    function void step(int cycle, bit counted);
+      if (cycle != totals.size() - 1) $fatal(1, "mismatch count stepped in cycle %0d", cycle);
+      totals.push_back(totals[cycle] + int'(counted));
+    endfunction
+
+    // A clear in cycle c keeps the result of cycle c, so a read in cycle r
+    // returns the results of cycles c to r-1. A reset clears the same way,
+    // since no result is counted in reset.
+    function int count(int clear_cycle, int read_cycle);
+      int value;
+      value = totals[read_cycle] - totals[clear_cycle];
+      return value > COUNT_LIMIT ? COUNT_LIMIT : value;
+    endfunction
+
+    function void clear(int low, int high, bit optional = 1'b0);
+      count_clear_t span;
+      int place;
+      span.low      = low;
+      span.high     = high;
+      span.optional = optional;
+
+      // a reset of many cycles is one clear at its last cycle
+      place = clears.size();
+      if (place != 0 && low == high && !optional && !clears[place - 1].optional
+          && clears[place - 1].low == low - 1 && clears[place - 1].high == low - 1) begin
+        clears[place - 1] = span;
+        return;
+      end
+      while (place != 0 && clears[place - 1].high > high) place--;
+      clears.insert(place, span);
+    endfunction
+
+    // Counts that a read performed in one cycle of low to high may return.
+    // When one clear alone decides the read, its span narrows to the cycles
+    // that give the value read.
+    function bit allowed(int value, int low, int high, output int least, output int most);
+      bit ok;
+      bit single;
+      int first_clear;
+      int last_clear;
+      ok = 1'b0;
+      single = 1'b1;
+      least = COUNT_LIMIT;
+      most = 0;
+      first_clear = -1;
+      last_clear = -1;
+      for (int r = low; r <= high; r++) begin
+        int considered;
+        considered = 0;
+        for (int i = clears.size() - 1; i >= 0; i--) begin
+          int from;
+          int to;
+          if (clears[i].low >= r) continue;
+          if (i != clears.size() - 1) single = 1'b0;
+          considered++;
+          from = clears[i].low;
+          to = clears[i].high < r ? clears[i].high : r - 1;
+          if (count(to, r) < least) least = count(to, r);
+          if (count(from, r) > most) most = count(from, r);
+          for (int c = from; c <= to; c++) begin
+            if (count(c, r) != value) continue;
+            ok = 1'b1;
+            if (i != clears.size() - 1) continue;
+            if (first_clear < 0 || c < first_clear) first_clear = c;
+            if (c > last_clear) last_clear = c;
+          end
+          if (!clears[i].optional && clears[i].high < r) break;
+        end
+        if (considered != 1) single = 1'b0;
+      end
+      if (ok && single && first_clear >= 0) begin
+        clears[clears.size() - 1].low  = first_clear;
+        clears[clears.size() - 1].high = last_clear;
+      end
+      return ok;
     endfunction
 
   endclass

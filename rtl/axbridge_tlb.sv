@@ -212,6 +212,7 @@ module axbridge_tlb #(
     .wc_err_source  (wc_err_source),
     .wc_err_way     (wc_err_way),
     .wc_err_set     (wc_err_set),
+    .ret_mismatch   (dc_ret_result_mismatch),
     .l2_arr_valid   (l2_arr_valid),
     .l2_arr_write   (l2_arr_write),
     .l2_arr_macro   (l2_arr_macro),

@@ -225,6 +225,7 @@ module axbridge_tlb_tb;
       forever begin
         @(posedge clk);
         bench.cycle++;
+        bench.mark_clk_edge($realtime);
         #(bench.period_ns * 0.2);
         bench.drive_cycle();
         drive_core_pins();
@@ -236,6 +237,7 @@ module axbridge_tlb_tb;
       forever begin
         @(posedge pclk);
         bench.pcycle++;
+        bench.mark_pclk_edge($realtime);
         #2.0;
         bench.apb_drive();
         drive_apb_pins();

@@ -8,6 +8,8 @@ module reset_x_tb;
   localparam int  CORE_ACTED  = 3;        // first judged clk cycle: pin register, stage, margin
   localparam int  APB_ACTED   = 3;
   localparam int  AFTER       = 400;      // clk cycles judged after release, past the L2 sweep
+  localparam int  READ_AT     = 10;       // pclk cycle that starts the read of RET_MISMATCH_COUNT
+  localparam int  READ_LIMIT  = 12;       // pclk cycles for it to complete
 
   logic clk;
   logic pclk;
@@ -203,19 +205,55 @@ module reset_x_tb;
   end
 
   // APB DOMAIN
-  int apb_cycle;
-  int apb_errors;
+  // One read of RET_MISMATCH_COUNT (0x28), started well after both resets
+  // have acted, must complete with known data of zero and no pslverr.
+  int          apb_cycle;
+  int          apb_errors;
+  int          read_errors;
+  bit          read_done;
+  logic [31:0] read_data;
+  logic        read_error;
 
   initial begin
     string names;
-    apb_cycle  = 0;
-    apb_errors = 0;
+    apb_cycle   = 0;
+    apb_errors  = 0;
+    read_errors = 0;
+    read_done   = 1'b0;
     while (!core_done) begin
       @(posedge pclk);
       apb_cycle++;
       #2.0;
       if (apb_cycle == APB_LOW) presetn = 1'b1;
+
+      // read of 0x28
+      if (apb_cycle == READ_AT) begin
+        apb_psel   = 1'b1;
+        apb_paddr  = 12'h028;
+        apb_pwrite = 1'b0;
+      end else if (apb_psel && read_done) begin
+        apb_psel    = 1'b0;
+        apb_penable = 1'b0;
+        apb_paddr   = 12'd0;
+      end else if (apb_psel) begin
+        apb_penable = 1'b1;
+      end
       #6.0;
+      if (apb_psel && apb_penable && !read_done && apb_pready === 1'b1) begin
+        read_done  = 1'b1;
+        read_data  = apb_prdata;
+        read_error = apb_pslverr;
+        if (read_data !== 32'd0 || read_error !== 1'b0) begin
+          read_errors++;
+          $display("ERROR pclk cycle %0d: RET_MISMATCH_COUNT read gave prdata %h pslverr %b", apb_cycle, read_data,
+                   read_error);
+        end
+      end
+      if (apb_cycle == READ_AT + READ_LIMIT && !read_done) begin
+        read_errors++;
+        $display("ERROR pclk cycle %0d: RET_MISMATCH_COUNT read not complete after %0d pclk cycles", apb_cycle,
+                 READ_LIMIT);
+      end
       if (apb_cycle >= APB_ACTED) begin
         names = unknown_apb_outputs();
         if (names != "") begin
@@ -224,11 +262,16 @@ module reset_x_tb;
         end
       end
     end
-    if (core_errors + apb_errors == 0) begin
-      $display("RESET X PASS: %0d clk and %0d pclk cycles, no control output unknown after reset acted",
-               core_cycle - CORE_ACTED + 1, apb_cycle - APB_ACTED + 1);
+    if (!read_done && read_errors == 0) begin
+      read_errors++;
+      $display("ERROR RET_MISMATCH_COUNT read not complete when the run ended at pclk cycle %0d", apb_cycle);
+    end
+    if (core_errors + apb_errors + read_errors == 0) begin
+      $display("RESET X PASS: %0d clk and %0d pclk cycles, no control output unknown after reset acted, 0x28 reads %h",
+               core_cycle - CORE_ACTED + 1, apb_cycle - APB_ACTED + 1, read_data);
     end else begin
-      $error("RESET X FAIL: %0d clk and %0d pclk cycles with an unknown control output", core_errors, apb_errors);
+      $error("RESET X FAIL: %0d clk and %0d pclk cycles with an unknown control output, %0d errors in the read of 0x28",
+             core_errors, apb_errors, read_errors);
     end
     $finish;
   end
