@@ -63,10 +63,10 @@ power-sources: $(FINAL_DB)
 # are fixed, so that each run repeats exactly.
 CI_OUT := $(BUILD)/signoff
 
-.PHONY: ci-function ci-flow ci-early ci-layout ci-equivalence ci-eco-function ci-eco
+.PHONY: ci-function ci-flow ci-early ci-layout ci-equivalence ci-counter-mutants
 
 ci:
-	$(MAKE) -j 5 ci-function ci-early ci-layout ci-equivalence ci-eco-function ci-eco
+	$(MAKE) -j 5 ci-function ci-early ci-layout ci-equivalence ci-counter-mutants
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 6 --out $(CI_OUT)/ci_function
@@ -83,18 +83,10 @@ ci-layout: ci-flow
 ci-equivalence: ci-flow
 	$(MAKE) equivalence
 
-# The ECO's function checks follow the release's, so that the two do not
-# share the cores, and both ECO targets take the patched copy made once. Its
-# layout stage runs on the routed release database and
-# is held to its frozen start and proved equal to the patched RTL; its timing
-# and the rest are judged by make signoff.
-ci-eco-function: ci-function eco-source
-	$(MAKE) eco-function
-
-ci-eco: ci-flow eco-source
-	$(MAKE) eco-finish THREADS=4
-	signoff run $(ECO_CONFIG) --only frozen -j 2 --out $(CI_OUT)/ci_eco
-	$(MAKE) eco-equivalence
+# The counter mutants follow the function checks, so that the two do not
+# share the cores.
+ci-counter-mutants: ci-function
+	$(MAKE) counter-mutants
 
 # SIGN-OFF
 # Every stage from a clean checkout to GDS and views, then the whole sign-off
@@ -103,7 +95,7 @@ signoff: gds views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(CI_OUT)/$(TOP)
 	$(MAKE) check-floorplan check-clock equivalence check-scan check-reset bus-plan port-budget check-views census
 	tclsh scripts/slvt_share.tcl $(PNR_DIR)/6_final.v
-	$(MAKE) eco-signoff
+	$(MAKE) counter-mutants
 
 # BUS PLAN
 # Stations, layers, repeaters and slack of every bus segment on the routed
@@ -175,5 +167,10 @@ ir-map: $(PLACE_DB)
 clean:
 	rm -rf $(BUILD)/*
 
-# Functional ECOs on the release 1.1 database, after the release's recipes
-include eco/eco.mk
+# COUNTER MUTANTS
+# Hand-made mutants of RET_MISMATCH_COUNT and its decode, each run on the
+# bench; every one must be caught.
+.PHONY: counter-mutants
+
+counter-mutants:
+	COUNTER_MUTANTS_DIR=$(BUILD)/counter_mutants scripts/counter_mutants.sh tests/counter_mutants.txt

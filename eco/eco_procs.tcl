@@ -798,20 +798,61 @@ proc eco_faster_masters {} {
 
 # Moves cells of the worst paths below the margin one threshold down, a path
 # at a time, until the margin is met or no cell on the worst path can move.
-# Clock cells and drivers of nets kept from repair keep their threshold.
-proc eco_give_back {block margin limit} {
+# Only paths that run through one of the ECO's cells, or through a net that
+# one of them drives or loads, are taken, so that no path that the ECO did
+# not touch changes. Clock cells and drivers of nets kept from repair keep
+# their threshold.
+proc eco_touched_by {block new} {
+  set nets [dict create]
+  foreach name [dict keys $new] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  return $nets
+}
+
+proc eco_path_touched {path new nets} {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set inst [$pin instance]
+    if {$inst ne "NULL" && [dict exists $new [get_full_name $inst]]} {
+      return 1
+    }
+    set net [$pin net]
+    if {$net ne "NULL" && [dict exists $nets [get_full_name $net]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc eco_give_back {block margin limit new} {
   set faster [eco_faster_masters]
+  set nets [eco_touched_by $block $new]
   set moves {}
+  set done [dict create]
   while {[llength $moves] < $limit} {
-    set paths [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack]
-    if {[llength $paths] == 0} {
+    set path ""
+    foreach candidate [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                         -slack_max $margin -sort_by_slack] {
+      set endpoint [get_full_name [get_property $candidate endpoint]]
+      if {![dict exists $done $endpoint] && [eco_path_touched $candidate $new $nets]} {
+        set path $candidate
+        break
+      }
+    }
+    if {$path eq ""} {
       break
     }
-    set path [lindex $paths 0]
     set slack [get_property $path slack]
-    if {$slack >= $margin} {
-      break
-    }
     set moved 0
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
@@ -833,10 +874,11 @@ proc eco_give_back {block margin limit} {
       lappend moves [list $name $master [dict get $faster $master]]
       incr moved
     }
-    puts [format "eco: give-back at %.1f ps on %s, %d cells moved" $slack \
-      [get_full_name [get_property $path endpoint]] $moved]
+    set endpoint [get_full_name [get_property $path endpoint]]
+    puts [format "eco: give-back at %.1f ps on %s, %d cells moved" $slack $endpoint $moved]
     if {$moved == 0} {
-      break
+      # Nothing left to move on this path: the next touched path is tried.
+      dict set done $endpoint 1
     }
   }
   return $moves

@@ -55,8 +55,9 @@ if {$missed > 0} {
 }
 
 # THRESHOLD GIVE-BACK
-# Paths of start cells that the ECO's wires slowed get their threshold back,
-# on the extracted wires of the routed result. The swaps change no wire, so
+# Paths through the ECO's cells, or through nets that they drive or load,
+# get their start cells' threshold back, on the extracted wires of the routed
+# result; no other path is changed. The swaps change no wire, so
 # they come after routing.
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -65,7 +66,7 @@ read_spef $results_dir/eco_setup_routed.spef
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 puts [format "eco: setup routed, %.1f ps at the slow corner" [expr {1e12 * [sta::worst_slack_cmd max]}]]
-set moves [eco_give_back $block $vt_setup_margin 200]
+set moves [eco_give_back $block $vt_setup_margin 200 $new]
 set handle [open $results_dir/eco_give_back.txt w]
 foreach move $moves {
   puts $handle [join $move " "]

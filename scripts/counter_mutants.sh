@@ -2,28 +2,24 @@
 set -u
 cd "$(dirname "$0")/.."
 
-list=${1:-eco/return_count/counter_mutants.txt}
+list=${1:-tests/counter_mutants.txt}
 jobs=${COUNTER_MUTANTS_JOBS:-4}
 target=rtl/config_regs.sv
 start=$(date +%s)
 
 [ -f "$list" ] || { echo "counter mutants: no list $list"; exit 1; }
-mkdir -p "${COUNTER_MUTANTS_DIR:-build/eco/return_count/counter_mutants}"
-out=$(realpath "${COUNTER_MUTANTS_DIR:-build/eco/return_count/counter_mutants}")
+mkdir -p "${COUNTER_MUTANTS_DIR:-build/counter_mutants}"
+out=$(realpath "${COUNTER_MUTANTS_DIR:-build/counter_mutants}")
 
-# PATCHED COPY
+# COPY
 # The bench script works from the root of its own tree, so the copy is such a
-# tree: the patched sources, the macro models, the design file and the script.
+# tree: the sources, the macro models, the design file and the script.
 base=$out/base
 rm -rf "$base" "$out/mutants"
 mkdir -p "$base/macros" "$base/tools/sim" "$out/mutants"
 cp -r rtl tb model tests design.json "$base/"
 cp macros/*.sv "$base/macros/"
 cp tools/sim/run_bench.sh "$base/tools/sim/"
-for patch in eco/return_count/rtl.patch eco/return_count/test.patch; do
-  patch -d "$base" -p1 --no-backup-if-mismatch --forward --batch < "$patch" >> "$out/patch.log" 2>&1 \
-    || { echo "counter mutants: $patch does not apply, see $out/patch.log"; exit 1; }
-done
 
 # MUTANT LIST
 ids=()
