@@ -20,7 +20,7 @@ all: place
 CELL_MODELS := $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 lint:
-	verilator --lint-only -Wall -Wno-TIMESCALEMOD --top-module $(TOP) $(RTL_FILES) macros/fakeram_256x64.sv macros/fakeram7_128x64.sv $(CELL_MODELS) 2>&1 | grep -v 'asap7sc7p5t' | tee $(BUILD)/lint.log; ! grep -q '^%' $(BUILD)/lint.log
+	verilator --lint-only -Wall -Wno-fatal -Wno-TIMESCALEMOD --top-module $(TOP) $(RTL_FILES) macros/fakeram_256x64.sv macros/fakeram7_128x64.sv $(CELL_MODELS) 2>&1 | grep -v 'asap7sc7p5t' | tee $(BUILD)/lint.log; ! grep -q '^%' $(BUILD)/lint.log
 
 model:
 	$(MAKE) -C protocol model

@@ -101,7 +101,9 @@ module axbridge_tlb #(
 
   // SCAN
   input  logic         scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */  // stitched to the chains in the layout
   input  logic [15:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [15:0]  scan_out
 );
 

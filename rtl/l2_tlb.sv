@@ -314,6 +314,8 @@ module l2_tlb (
     capture_index <= read_index;
   end
 
+  assign capture_lookup_read = read_op == OP_LOOKUP;
+
   // WAYS
   logic [WAYS-1:0]       way_hit;
   logic [WAYS-1:0][45:0] way_data;
@@ -323,6 +325,18 @@ module l2_tlb (
   logic [WAYS-1:0]       way_page_hit;
   logic [WAYS-1:0][63:0] way_tag_rdata;
   logic [WAYS-1:0][63:0] way_data_rdata;
+
+  // CLOCK GATING OF THE WAYS' WORD REGISTERS
+  // A way's write-data registers are read by its macros only in a cycle whose
+  // registered write enable is high, and the arbiter issues a write to any way
+  // only in a cycle in which one of these registered conditions holds. They
+  // load in every such cycle, in every way, and hold otherwise. The enable
+  // comes from registers through two gate levels, since each clock gate is
+  // clocked ahead of its registers.
+  logic wdata_load;
+  logic capture_lookup_read;
+
+  assign wdata_load = sweep_active | page_write | scrub_pending | fill_valid | (arr_valid & arr_write);
 
   for (genvar w = 0; w < WAYS; w++) begin : way
     // Macro input registers beside the way
@@ -352,7 +366,30 @@ module l2_tlb (
 
     always_ff @(posedge clk) begin
       addr <= issue_addr;
+    end
+
+    logic tag_wdata_clock;
+    logic data_wdata_clock;
+
+    clock_gate u_tag_wdata_gate (
+      .clk         (clk),
+      .enable      (wdata_load),
+      .test_enable (scan_en),
+      .gclk        (tag_wdata_clock)
+    );
+
+    clock_gate u_data_wdata_gate (
+      .clk         (clk),
+      .enable      (wdata_load),
+      .test_enable (scan_en),
+      .gclk        (data_wdata_clock)
+    );
+
+    always_ff @(posedge tag_wdata_clock) begin
       tag_wdata <= issue_tag_word;
+    end
+
+    always_ff @(posedge data_wdata_clock) begin
       data_wdata <= issue_data_word;
     end
 
@@ -413,9 +450,26 @@ module l2_tlb (
     logic        data_error_q;
     logic        page_hit_q;
 
+    // The captured data word is zero whenever hit_q is low: both load in the
+    // same cycle, and data_q takes a non-zero word only with a hit. Outside a
+    // lookup read, and a cycle after a hit, both would load zero again, so
+    // data_q's gate opens only then and during reset, which clears it from
+    // its power-up value.
+    logic data_q_clock;
+
+    clock_gate u_data_q_gate (
+      .clk         (clk),
+      .enable      (capture_lookup_read | hit_q | rst),
+      .test_enable (scan_en),
+      .gclk        (data_q_clock)
+    );
+
+    always_ff @(posedge data_q_clock) begin
+      data_q <= lookup_hit ? {tag_size, data_rdata[43:0]} : 46'd0;
+    end
+
     always_ff @(posedge clk) begin
       hit_q <= lookup_hit;
-      data_q <= lookup_hit ? {tag_size, data_rdata[43:0]} : 46'd0;
       free_q <= ~tag_valid | tag_error | data_error;
       tag_error_q <= is_lookup & tag_error;
       data_error_q <= is_lookup & data_error;
