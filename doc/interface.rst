@@ -413,10 +413,9 @@ back, so it takes several ``pclk`` cycles. Addresses are byte addresses of
 ``pslverr`` high, reads zero and writes nothing. Writes to read-only fields
 are ignored.
 
-Release 1.2 adds ``RET_MISMATCH_COUNT`` at 0x28 as the functional ECO
-``return_count``. An access to 0x28 now completes without ``pslverr``, as at
-every listed address. Every other address from 0x2C up still completes with
-``pslverr``. Nothing else at the ports or in the other registers changes.
+``RET_MISMATCH_COUNT`` at 0x28 was added in release 1.2 and is an ordinary
+register of the RTL from release 1.3 on. Every address from 0x2C up
+completes with ``pslverr``.
 
 ======  ==================  ====  ==========  ========================================
 offset  name                type  reset       fields
@@ -434,7 +433,6 @@ offset  name                type  reset       fields
 0x20    ARRAY_RDATA_LO      RO    0x00000000  bits 31:0 of the last word read
 0x24    ARRAY_RDATA_HI      RO    0x00000000  bits 63:32 of the last word read
 0x28    RET_MISMATCH_COUNT  RW    0x00000000  15:0 count; any write clears it
-                                              (release 1.2)
 ======  ==================  ====  ==========  ========================================
 
 * ``CTRL.L2_EN`` = 0: the L2 TLB is neither read nor written; every L1 miss

@@ -596,12 +596,112 @@ ahead of its own leaves, so that the north pins, whose minimum input delay is
 0, need few hold buffers; it stays inside the 41.7 ps.
 
 The L1 entries are clock-gated through ``clock_gate``, whose test enable is
-``scan_en``. The L1 valid bits are outside the gated groups. The feedthrough stations are never
-clock-gated, because a station gated on ``ctrl`` would hold old data while
-``ctrl`` is idle and break the two-cycle latency. Macro chip enables are forced
-low while ``scan_en`` is high.
+``scan_en``; release 1.3 adds the gates below. The L1 valid bits are outside
+the gated groups. The feedthrough stations are never clock-gated, because a
+station gated on ``ctrl`` would hold old data while ``ctrl`` is idle and break
+the two-cycle latency. Macro chip enables are forced low while ``scan_en`` is
+high.
 
 ``pclk`` has a small tree in the south band.
+
+Clock gating (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 brings the standard-cell power of the workload run to at most
+36.45 mW, 10% below release 1.0's 40.50 mW, and the routed hold cells to at
+most 3,000, without giving away a margin of release 1.1 or 1.2.
+
+*Where the power is.* Run R15 laid out the RTL of release 1.3 before this
+plan (the release 1.2 ECO and the bench fix in the RTL) with the release 1.1
+flow: 38.59 mW, of which the clock network 6.30 mW, the registers 14.33 mW
+and other logic 17.95 mW. Read by instance from sign-off's power report of
+that run, and as *Run R8: cells, standard-cell power and global-route
+overflow* found for release 1.1:
+
+=====================================================  ======  =======
+register group, clocked every cycle in the workload     flops   mW
+=====================================================  ======  =======
+L2 ways' write-data registers (``tag_wdata``,           1,536   2.26
+``data_wdata``)
+L2 ways' captured data words (``data_q``)               552     0.80
+feedthrough stations (data, ECC, control)               600     1.66
+registers with an enable that synthesis can gate        2,102   2.4 of
+(eight bits or more, trial T7b of run R8)                       about 3
+=====================================================  ======  =======
+
+In T7b the enables that synthesis gated took 2.4 mW off the registers and
+added 0.5 mW to the clock network for 273 gates and the trees behind them.
+
+*Gates in the RTL.* Each is a ``clock_gate`` (``ICGx1_ASAP7_75t_R``):
+
+===========================================  =====  ======================================
+registers                                    gates  enable
+===========================================  =====  ======================================
+``u_l2_tlb.way[w].tag_wdata`` (64 each)      12     ``wdata_load``
+``u_l2_tlb.way[w].data_wdata`` (64 each)     12     ``wdata_load``
+``u_l2_tlb.way[w].data_q`` (46 each)         12     ``capture_lookup_read | hit_q | rst``
+``u_l1_dtlb.entry[k]`` (80 entries, from     80     ``write_entry[k]``
+release 1.0)
+===========================================  =====  ======================================
+
+``wdata_load`` is ``sweep_active | page_write | scrub_pending | fill_valid |
+(arr_valid & arr_write)``. The arbiter issues a write to a way only in a
+cycle in which one of these holds, and a macro reads its write-data register
+only in the cycle its registered write enable is high, so the registers load
+the issued word in every cycle that can write, in every way, and what they
+hold in other cycles is never used. The macro pins then see old write data
+in cycles without a write, which no port shows. ``capture_lookup_read`` is
+``read_op == OP_LOOKUP``. ``data_q`` is zero whenever ``hit_q`` is low,
+since both load in one cycle and ``data_q`` takes a non-zero word only with
+a hit; outside a lookup read and the cycle after a hit both would load zero,
+so the gate opens only then. ``rst`` in the enable opens the gate during
+reset, which clears ``data_q`` from its power-up value by the second reset
+edge. Both enables come from registers through two or three gate levels,
+because a gate's clock pin is clocked ahead of its registers by the gate and
+the tree below it (about 40 to 100 ps at SS), which the enable's setup loses.
+Per-way enables from the arbiter's issue decode would leave about 17 ps of
+setup before that lead (run R15) and are not used.
+
+*Left to synthesis.* Registers that share an enable of eight bits or more
+get a gate in place of their hold multiplexer, as in T7b: the miss-queue
+entries, the walk cache and walk sequencer, the token sequencer, the APB
+bridge, the configuration registers and the return check. Synthesis ties
+their test enable low; the scan swap after the floorplan joins it to
+``scan_en``.
+
+*Not gated.* The feedthrough stations stay clocked every cycle: *Axbridge-TLB
+interface*, section "Feedthrough", makes ``ft_out_*`` in cycle t+2 equal
+``ft_in_*`` in cycle t in every cycle, whatever ``ctrl`` holds, so a station
+gated on a valid bit would break the outputs' stated value. The L1 valid
+bits, the ways' ``hit_q``, ``free_q`` and error bits, the pipeline's operation
+registers and the port registers stay on the free clock.
+
+*Test enable and shift.* Every gate's test enable is ``scan_en``: the RTL
+gates through the wrapper's ``test_enable``, the inferred ones by the scan
+swap. With ``scan_en`` high each gate passes every edge, so shift clocks
+every flop whatever the enables hold, and capture clocks them by their
+enables. In shift mode the constraints hold ``scan_en`` at 1 by case
+analysis; OpenROAD then passes no edge through a gate whose test enable is
+constant 1 and leaves the gated registers untimed in its own shift-mode
+reports, while sign-off times them. The flow's constraints leave ``scan_en``
+free, so scan paths through gated registers get hold repair in ``func``.
+
+*In the tree.* Placement puts each gate among its registers. The tree builder
+takes each gate's clock pin as a sink of the free tree and builds a subtree
+on its output, so a gate sits one level above the leaf buffers of its
+registers. Each gate's enable is timed for setup and hold against the gate's
+own clock pin in both modes at SS and FF; its hold has the lead of the gate
+over the enable's launching registers in hand.
+
+*Station 1.* The station rule of the clock tree (*Run R8: hold cells and the
+clock plan*) feeds station 1's leaf buffers from higher up the tree, but each
+leaf goes up only as far as keeps it at most 28 ps ahead of the mean arrival
+of all registers at SS, the gated ones included, which is the mean that the
+port budgets and the 41.7 ps port skew count from. The lead of 50 ps is the
+most it takes. In T7c, with an 80 ps slew aim, the rule bounded only the lead
+and station 1 came to -45.0 ps from the mean; release 1.1 ended at -38.0 ps
+with the bound. Port skew is judged at placement of each trial by the
+project's clock report.
 
 Scan
 ----
