@@ -14,8 +14,9 @@ read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
 
 # The layout swaps every flop for its scan twin, so flops without one (DFFHQx4, DFFLQx4, the set/reset
-# flop) and latches are barred. Scan flops and clock gates only come from the layout and the RTL.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*}
+# flop) and latches are barred. Scan flops come from the layout, and clock gates from the RTL and from
+# the enables below, in the smallest gate.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*}
 
 # Wires by the technology's layers and the kit's layer values
 foreach lef {asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a
@@ -32,6 +33,11 @@ set_keep_registers
 set_design_rules -same_polarity
 set_tie_cells -per_port
 set_thread_count $threads
+
+# Registers that share an enable of eight bits or more get a clock gate in place of their hold
+# multiplexers (the clock-gating plan of the specification). The layout joins each gate's test enable
+# to scan_en.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
 
 # DESIGN
 read_rtl -top $top -parameter L1_ENTRIES=$l1_entries $rtl_files
