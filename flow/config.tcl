@@ -180,7 +180,7 @@ set clock_cluster_size 24
 set clock_slew_limit   70               ;# ps on every clock pin at the slow corner
 set macro_clock_pin    clk
 set macro_clock_buffer BUFx6f_ASAP7_75t_SL
-set macro_clock_lead   60               ;# ps at the slow corner, from the tap to the register leaf
+set macro_clock_lead   90               ;# ps at the slow corner, from the tap to the register leaf
 set station_clock_lead 50               ;# ps at the slow corner, station 1 ahead of its leaf
 set station_clock_offset 28             ;# ps at the slow corner, station 1 ahead of the register mean at most
 set station_clock_least 10              ;# ps at the slow corner; a leaf with less to gain stays

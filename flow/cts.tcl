@@ -95,11 +95,67 @@ proc driver_arrival {net} {
   return [get_property $pin arrival_max_rise]
 }
 
-# The first net up the tree from a leaf whose edge comes at least lead ps
-# before the leaf's own, short of the root.
-proc upstream_net {net lead} {
-  set leaf_time [driver_arrival $net]
-  while {1} {
+# The earliest clock arrival of the registers that drive a macro's inputs,
+# through buffers and inverters. Registers behind a clock gate count too:
+# their branch can start well ahead of the free leaves near the macro.
+proc is_single_input {master} {
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    switch [$mterm getIoType] {
+      INPUT  { incr inputs }
+      OUTPUT { incr outputs }
+    }
+  }
+  return [expr {$inputs == 1 && $outputs == 1 && ![$master isSequential] && ![$master isBlock]}]
+}
+
+proc input_register_arrival {macro clock_pin} {
+  set earliest ""
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq $clock_pin || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 4} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] && ![$master isBlock] && [$inst findITerm CLK] ne "NULL"} {
+        set time [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+        if {$time ne "" && ($earliest eq "" || $time < $earliest)} {
+          set earliest $time
+        }
+        break
+      }
+      if {![is_single_input $master]} {
+        break
+      }
+      set next ""
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          set next [$input getNet]
+        }
+      }
+      if {$next eq "" || $next eq "NULL"} {
+        break
+      }
+      set net $next
+    }
+  }
+  return $earliest
+}
+
+# The first net up the tree from a net whose edge comes at or before a time,
+# short of the root.
+proc upstream_net_by {net time} {
+  while {[driver_arrival $net] > $time} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![is_buffer [[$driver getInst] getMaster]]} {
       return $net
@@ -113,16 +169,18 @@ proc upstream_net {net lead} {
       return $net
     }
     set net $input
-    if {$leaf_time - [driver_arrival $net] >= $lead} {
-      return $net
-    }
   }
+  return $net
 }
 
 # Each macro gets a buffer of its own, fed from the tree some way above the
 # nearest register leaf. Its 25 fF clock pin would otherwise slow that leaf,
 # and the earlier edge takes most of the 50 ps macro hold off the data paths.
-# Paths into the macros have over 300 ps of setup slack to give.
+# The lead counts from the nearest leaf or from the earliest register that
+# drives the macro, whichever comes first: the ways' write-data registers sit
+# behind clock gates, whose branches can arrive 40 ps or more before the free
+# leaves around them. Paths into the macros have over 300 ps of setup slack to
+# give.
 estimate_parasitics -placement
 set leaves_by_root {}
 foreach {pin root} $macro_clock_nets {
@@ -143,7 +201,12 @@ foreach {pin root} $macro_clock_nets {
   if {$best eq ""} {
     error "no leaf of [$root getName] for [[$pin getInst] getName]"
   }
-  set feed [upstream_net $best $macro_clock_lead]
+  set reference [driver_arrival $best]
+  set drivers [input_register_arrival [$pin getInst] $macro_clock_pin]
+  if {$drivers ne "" && $drivers < $reference} {
+    set reference $drivers
+  }
+  set feed [upstream_net_by $best [expr {$reference - $macro_clock_lead}]]
   $pin connect $feed
   set macro [[$pin getInst] getName]
   set box [[$pin getInst] getBBox]
@@ -151,9 +214,10 @@ foreach {pin root} $macro_clock_nets {
   insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins $macro/$macro_clock_pin] \
     -buffer_name clkbuf_macro -net_name clknet_macro \
     -location [list [expr {$side / double($dbu)}] [expr {$pin_y / double($dbu)}]]
-  puts [format "macro clock: %s from %s, %.1f um from the nearest leaf, %.1f ps ahead of it" \
+  puts [format "macro clock: %s from %s, %.1f um from the nearest leaf, %.1f ps ahead of it, %.1f ps ahead of its earliest driving register" \
     $macro [$feed getName] [expr {$best_distance / double($dbu)}] \
-    [expr {[driver_arrival $best] - [driver_arrival $feed]}]]
+    [expr {[driver_arrival $best] - [driver_arrival $feed]}] \
+    [expr {$drivers eq "" ? 0.0 : $drivers - [driver_arrival $feed]}]]
 }
 puts "macro clock: [expr {[llength $macro_clock_nets] / 2}] pins on the register tree"
 

@@ -53,6 +53,20 @@ proc swap_scan_flops {} {
     error "[llength $missing] flops have no scan twin, such as [lrange $missing 0 4]"
   }
   puts "scan: $swapped flops swapped, $excluded synchronizer first stages kept"
+
+  # Clock gates that synthesis inferred have their test enable tied low. On
+  # scan_en they pass the clock in shift, so the chains run through them.
+  set gates 0
+  foreach inst [$block getInsts] {
+    set enable [$inst findITerm SE]
+    if {$enable eq "NULL" || [$inst findITerm GCLK] eq "NULL" || [$enable getNet] eq $scan_enable} {
+      continue
+    }
+    $enable disconnect
+    $enable connect $scan_enable
+    incr gates
+  }
+  puts "scan: $gates clock gates put on scan_en"
 }
 
 # Follows a clock pin back through buffers and clock gates to its port.
