@@ -37,6 +37,48 @@ set tree_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size {*}$tree_args
 
+# GATED BRANCHES IN LVT
+
+# Each clock gate gets a tree of its own, rooted in the root buffer, for 8 to
+# 64 registers. Those branches took the clock network's leakage at SS from
+# 314 to 524 uW in SLVT (trial T11). Their buffers move to LVT, of the same
+# size and footprint; the free tree keeps SLVT, whose latency the port
+# budgets and the hold of the ports rest on.
+set gated_buffers 0
+set queue {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gclk [$inst findITerm GCLK]
+    if {$gclk ne "NULL" && [$gclk getNet] ne "NULL"} {
+      lappend queue [$gclk getNet]
+    }
+  }
+}
+while {[llength $queue] > 0} {
+  set queue [lassign $queue net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
+    if {![string match BUF*_ASAP7_75t_SL $name]} {
+      continue
+    }
+    set lvt [[ord::get_db] findMaster [string range $name 0 end-2]L]
+    if {$lvt ne "NULL"} {
+      $inst swapMaster $lvt
+      incr gated_buffers
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+}
+puts "clock gates: $gated_buffers buffers behind the gates moved to LVT"
+
 # MACRO CLOCK PINS ON
 
 proc is_buffer {master} {
