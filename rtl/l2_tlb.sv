@@ -314,6 +314,8 @@ module l2_tlb (
     capture_index <= read_index;
   end
 
+  // Lookup read in progress, the data words' gate enable
+  logic capture_lookup_read;
   assign capture_lookup_read = read_op == OP_LOOKUP;
 
   // WAYS
@@ -334,7 +336,6 @@ module l2_tlb (
   // comes from registers through two gate levels, since each clock gate is
   // clocked ahead of its registers.
   logic wdata_load;
-  logic capture_lookup_read;
 
   assign wdata_load = sweep_active | page_write | scrub_pending | fill_valid | (arr_valid & arr_write);
 
