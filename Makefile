@@ -83,10 +83,10 @@ ci-layout: ci-flow
 ci-equivalence: ci-flow
 	$(MAKE) equivalence
 
-# The counter mutants follow the function checks, so that the two do not
-# share the cores.
+# The counter mutants and the gating check follow the function checks, so
+# that they do not share the cores.
 ci-counter-mutants: ci-function
-	$(MAKE) counter-mutants
+	$(MAKE) counter-mutants gating-check
 
 # SIGN-OFF
 # Every stage from a clean checkout to GDS and views, then the whole sign-off
@@ -95,7 +95,7 @@ signoff: gds views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(CI_OUT)/$(TOP)
 	$(MAKE) check-floorplan check-clock equivalence check-scan check-reset bus-plan port-budget check-views census
 	tclsh scripts/slvt_share.tcl $(PNR_DIR)/6_final.v
-	$(MAKE) counter-mutants
+	$(MAKE) counter-mutants gating-check
 
 # BUS PLAN
 # Stations, layers, repeaters and slack of every bus segment on the routed
@@ -166,6 +166,23 @@ ir-map: $(PLACE_DB)
 
 clean:
 	rm -rf $(BUILD)/*
+
+# GATE SIMULATION FROM RANDOM STARTS
+# The bench's latency run on a netlist (the synthesized one unless NETLIST is
+# given) from random start states 1 to 60, in Verilator.
+.PHONY: gatesim-starts
+
+gatesim-starts: $(or $(NETLIST),$(SYNTH_DIR)/$(TOP).v)
+	scripts/gatesim_starts.sh $< $(BUILD)/gatesim_starts/$(notdir $(basename $<)) 1 60 latency
+
+# L2 GATING CHECK
+# The twelve bench runs with a checker bound to the L2 TLB, which compares
+# the clock-gated word registers with ungated copies at every macro write and
+# holds the captured data words at zero without a hit.
+.PHONY: gating-check
+
+gating-check:
+	GATING_CHECK_DIR=$(BUILD)/gating_check scripts/gating_check.sh
 
 # COUNTER MUTANTS
 # Hand-made mutants of RET_MISMATCH_COUNT and its decode, each run on the
