@@ -656,11 +656,13 @@ since both load in one cycle and ``data_q`` takes a non-zero word only with
 a hit; outside a lookup read and the cycle after a hit both would load zero,
 so the gate opens only then. ``rst`` in the enable opens the gate during
 reset, which clears ``data_q`` from its power-up value by the second reset
-edge. Both enables come from registers through two or three gate levels,
-because a gate's clock pin is clocked ahead of its registers by the gate and
-the tree below it (about 40 to 100 ps at SS), which the enable's setup loses.
-Per-way enables from the arbiter's issue decode would leave about 17 ps of
-setup before that lead (run R15) and are not used.
+edge. Both enables come from registers through at most five gate levels
+(the longest from ``array_macro`` through ``arr_valid``), because a gate's
+clock pin is clocked ahead of its registers by the gate and the tree below
+it, which the enable's setup loses: 113 to 140 ps at SS and 61 to 77 ps at FF
+on trial T14a of *Run R16: clock gating*. Per-way enables from the
+arbiter's issue decode would leave about 17 ps of setup before that lead (run
+R15) and are not used.
 
 *Left to synthesis.* Registers that share an enable of eight bits or more
 get a gate in place of their hold multiplexer, as in T7b: the miss-queue
@@ -683,15 +685,23 @@ every flop whatever the enables hold, and capture clocks them by their
 enables. In shift mode the constraints hold ``scan_en`` at 1 by case
 analysis; OpenROAD then passes no edge through a gate whose test enable is
 constant 1 and leaves the gated registers untimed in its own shift-mode
-reports, while sign-off times them. The flow's constraints leave ``scan_en``
-free, so scan paths through gated registers get hold repair in ``func``.
+reports, while sign-off times them. In ``func`` the constraints hold
+``scan_en`` at 0; the scan flops' hold check at their scan input does not
+depend on the scan enable, so the chain links into gated registers are timed
+and repaired there.
 
 *In the tree.* Placement puts each gate among its registers. The tree builder
 takes each gate's clock pin as a sink of the free tree and builds a subtree
 on its output, so a gate sits one level above the leaf buffers of its
 registers. Each gate's enable is timed for setup and hold against the gate's
 own clock pin in both modes at SS and FF; its hold has the lead of the gate
-over the enable's launching registers in hand.
+over the enable's launching registers in hand. The buffers of each gate's
+own tree are moved to LVT once the tree is built: 389 gates with a tree each
+took the clock network's cell leakage at SS from 314 to 524 uW in SLVT. The
+macros' clock taps are counted 90 ps ahead of the nearest free leaf or of the
+earliest register that drives the macro, whichever comes first, since the
+ways' write-data registers behind gates came within 10 to 20 ps of their
+macros' edge at FF and took about 1,150 hold cells at 60 ps.
 
 *Station 1.* The station rule of the clock tree (*Run R8: hold cells and the
 clock plan*) feeds station 1's leaf buffers from higher up the tree, but each
@@ -700,8 +710,8 @@ of all registers at SS, the gated ones included, which is the mean that the
 port budgets and the 41.7 ps port skew count from. The lead of 50 ps is the
 most it takes. In T7c, with an 80 ps slew aim, the rule bounded only the lead
 and station 1 came to -45.0 ps from the mean; release 1.1 ended at -38.0 ps
-with the bound. Port skew is judged at placement of each trial by the
-project's clock report.
+with the bound. Port skew is judged after the clock tree of each trial by the
+project's clock report and by sign-off's clock check.
 
 Scan
 ----

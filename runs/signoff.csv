@@ -19,23 +19,3 @@ axbridge_tlb,setup_slack_ns,0.012787
 axbridge_tlb,synth_cells,67622
 axbridge_tlb,timed_endpoints,63580
 axbridge_tlb,wire_length_um,1.07674e+06
-axbridge_tlb_return_count,bench_cycles,5379
-axbridge_tlb_return_count,bench_feedthrough_cycles,2
-axbridge_tlb_return_count,bench_hit_translations_per_cycle,3
-axbridge_tlb_return_count,bench_l1_hit_cycles,2
-axbridge_tlb_return_count,bench_l2_hit_completion_cycles,5
-axbridge_tlb_return_count,bench_walk_completion_cycles,41
-axbridge_tlb_return_count,cell_area_um2,12294.8
-axbridge_tlb_return_count,core_area_um2,47774.7
-axbridge_tlb_return_count,die_area_um2,48814.6
-axbridge_tlb_return_count,die_aspect,1.2
-axbridge_tlb_return_count,excepted_endpoints,808
-axbridge_tlb_return_count,exceptions,10
-axbridge_tlb_return_count,hold_slack_ns,0.000855
-axbridge_tlb_return_count,max_delays_ns,10.8333
-axbridge_tlb_return_count,period_ns,0.83333
-axbridge_tlb_return_count,power_mw,192.097
-axbridge_tlb_return_count,setup_slack_ns,0.020761
-axbridge_tlb_return_count,synth_cells,68817
-axbridge_tlb_return_count,timed_endpoints,63644
-axbridge_tlb_return_count,wire_length_um,1.08044e+06

@@ -10,6 +10,29 @@ synth = "build/synth/axbridge_tlb.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
+# RELEASE 1.3 GOALS
+# Standard-cell power of the workload run 10% below release 1.0's 40.50 mW,
+# and no margin of releases 1.1 and 1.2 given away: setup at least 10 ps at
+# SS, hold at least 0.5 ps at FF, the port registers within 41.7 ps of the
+# mean.
+
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max = 36.45
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.0005
+
+[[goal]]
+figure = "port_skew_ns"
+max = 0.0417
+
 # MODES
 
 [[mode]]
