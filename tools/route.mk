@@ -123,7 +123,7 @@ $(VIEWS_DIR)/$(TOP).%.sdc: constraints/%.sdc
 
 check-clock: $(FINAL_DB)
 	@status=0; for corner in typical slow fast; do \
-	  $(PNR_ENV) INPUT_DB=$(FINAL_DB) CLOCK_CORNER=$$corner laypnr -exit scripts/clock_report.tcl \
+	  $(PNR_ENV) INPUT_DB=$(FINAL_DB) CLOCK_CORNER=$$corner CLOCK_REPORT_DIR=$(PNR_DIR) laypnr -exit scripts/clock_report.tcl \
 	    > $(PNR_DIR)/clock_report_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL|clock|  )' $(PNR_DIR)/clock_report_$$corner.log; \
 	done; exit $$status
