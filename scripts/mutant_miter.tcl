@@ -10,7 +10,7 @@ set files $::env(MITER_FILES)
 # The SRAM macros are cut out, so both copies read the same data and their
 # macro inputs become outputs that the miter compares.
 proc read_copy {dir name} {
-  global module libs files
+  global module libs files icg_model
   foreach lib $libs {
     yosys read_liberty -lib $lib
   }
@@ -23,8 +23,25 @@ proc read_copy {dir name} {
   yosys proc
   yosys flatten
 
-  # A clock gate would need a model of its latch
+  # Clock gates
+  # Each gated register becomes an enable register on the gate's own clock,
+  # with the latch input as its enable. This is exact for rising-edge
+  # registers, because the latch is closed while the clock is high and so
+  # holds the enable's value from just before the edge. Any register or
+  # latch that the rewrite leaves on a gated clock stops the miter.
+  yosys read_verilog -overwrite $icg_model
+  yosys hierarchy -top $module
+  yosys proc
+  yosys flatten
   yosys select -assert-none t:ICGx1_ASAP7_75t_R
+
+  # The port buffers go first, since the rewrite only finds a gate whose AND
+  # drives the register clock directly.
+  yosys opt_clean
+  yosys formalff -declockgate
+  yosys opt_clean
+  yosys select -assert-none t:\$dlatch
+
   yosys expose -evert t:fakeram_256x64 t:fakeram7_128x64
 
   # Undefined bits are the arms that elaboration leaves unassigned
@@ -32,6 +49,25 @@ proc read_copy {dir name} {
   yosys setundef -zero
   yosys rename $module $name
 }
+
+# CLOCK GATE MODEL
+# The kit cell gates a rising-edge clock with a latch that is transparent
+# while the clock is low, and the scan enable joins the enable ahead of it.
+set icg_model $output.icg.v
+set model_file [open $icg_model w]
+puts $model_file {module ICGx1_ASAP7_75t_R (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+  reg enable_latch;
+  always @*
+    if (!CLK)
+      enable_latch = ENA | SE;
+  assign GCLK = CLK & enable_latch;
+endmodule}
+close $model_file
 
 # FROZEN AND MUTANT
 read_copy $frozen_dir frozen
