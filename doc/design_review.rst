@@ -171,3 +171,113 @@ runs/.
        through timed stages of equal depth.
      - the constraints, ``signoff --early``
      - passed, run I1
+
+Release 1.3: clock gating
+-------------------------
+
+The clock-gating plan of *Axbridge-TLB specification* (section "Clock
+gating (release 1.3)") and the RTL change it describes were reviewed against
+the requirements by a reviewer who had no part in them. The cases below were
+worked cycle by cycle against the RTL, and where the table says so,
+simulated on the RTL or timed on the layout of trial T14a (*Run R16: clock
+gating of release 1.3*). Status "passed" names the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 12 8
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - CG-1
+     - ``capture_lookup_read`` was assigned before its declaration; the
+       mutant proofs' front end rejects that, so ``make mutant-proofs``
+       failed, and its miter refused any clock gate in ``l2_tlb``.
+     - moderate
+     - Declaration moved above the use. The miter models the gate as a
+       transparent-low latch and turns each gated register into an enable
+       register on ``ENA | SE``.
+     - ``make lint``, ``make mutant-proofs``
+     - passed (five of five claims)
+   * - CG-2
+     - The project's clock report put station 1 at -43.7 ps from the mean
+       at SS on the gated layout, over the 41.7 ps port skew, with the
+       stored parasitics reading -30.0 ps.
+     - moderate
+     - The report times the extracted wires through a SPEF, as every flow
+       stage does; it then reads +24.5 ps worst (a token-sequencer register)
+       against sign-off's port skew of 23.1 ps.
+     - ``make check-clock``, sign-off ``clocks``
+     - passed, trial T13
+   * - CG-3
+     - The locked bench passes every run with ``scrub_pending`` taken out
+       of ``wdata_load``: a scrub then writes a stale valid tag word with
+       good parity (``8000000010360001``), which a later lookup could hit.
+       Removing ``page_write`` fails only ``dr3``, the array write term only
+       ``apb``.
+     - moderate (test gap)
+     - A checker bound to ``l2_tlb`` compares each gated word register
+       with an ungated copy at every macro write, and ``data_q`` with its
+       ungated copy; it runs beside the twelve bench runs.
+     - ``make gating-check`` (44 errors with the term removed)
+     - passed, 12 of 12 clean
+   * - CG-4
+     - ``data_q`` is zero whenever ``hit_q`` is low, but no port shows a
+       break of that: with ``hit_q`` taken out of the gate's enable the
+       bench passes, since every user qualifies the result with its valid
+       bit. ``hit_q | rst`` are kept as margin.
+     - low
+     - The invariant is checked by the gating checker.
+     - ``make gating-check`` (8 to 9,568 errors without ``hit_q``)
+     - passed
+   * - CG-5
+     - An enable unknown or late after reset: every term of ``wdata_load``
+       is reset, ``sweep_active`` is 1 from the first reset edge, and with a
+       one-cycle reset ``data_q`` and ``hit_q`` load from the same
+       ``lookup_hit``. No fault (reasoned; the power-up cases of two-state
+       hardware are not simulated).
+     - none
+     - --
+     - ``make check-reset``, ``+test=resets`` with the checker
+     - passed
+   * - CG-6
+     - A gated register read in the cycle its enable rises: each arbiter
+       write implies its ``wdata_load`` term, and the register loads the
+       issued word in the issue cycle (fill in the first cycle of
+       ``fill_valid``, fill held by ``inv_valid``, ``arr_taken``, back-to-back
+       sweep writes, reset during a fill). No fault.
+     - none
+     - --
+     - ``make gating-check``
+     - passed
+   * - CG-7
+     - Shift with the gates closed: every gate's test enable is
+       ``scan_en``. The shift check fails with the 36 L2 gates held closed
+       (10 of 16 chains) or the inferred gates' test enable tied low (15 of
+       16), and passes as built.
+     - none
+     - --
+     - ``make check-scan``
+     - passed on T14a
+   * - CG-8
+     - Enable timing: setup at the gate enables at SS +66.5 ps worst
+       (from ``sweep_active``), hold at FF +115.4 ps worst (from
+       ``hit_q``). The plan's lead of 40 to 100 ps and "two or three gate
+       levels" were low: the lead is 113 to 140 ps at SS, and the array
+       term runs through five levels.
+     - low
+     - Plan text corrected.
+     - sign-off ``slack`` (gating checks in both modes)
+     - passed, trial T13
+   * - CG-9
+     - The plan said the flow leaves ``scan_en`` free in ``func``; the
+       constraints hold it at 0. Scan hold into gated registers is still
+       timed, since the scan input's hold check does not depend on the
+       enable; in shift mode OpenROAD leaves them unconstrained.
+     - low
+     - Plan text corrected; sign-off times shift mode.
+     - sign-off ``slack``
+     - passed, trial T13

@@ -1,0 +1,123 @@
+Run R16: clock gating of release 1.3
+=====================================
+
+Release 1.3 takes the release 1.2 ECO and the bench fix into the RTL and
+brings the standard-cell power of the workload run to at most 36.45 mW and
+the routed hold cells to at most 3,000 (the two rows that release 1.1 left
+in ``signoff/pending``). The plan is in *Axbridge-TLB specification*,
+section "Clock gating (release 1.3)", and its review in *Axbridge-TLB design
+review*, section "Release 1.3: clock gating".
+
+Step 0: run R15
+---------------
+
+Commit ``d2423ff`` applies the ECO's RTL patch to ``rtl/`` and its test
+patch to ``tb/``, ``model/`` and ``tests/cases/``; ``signoff lock`` passes
+with them. ``make finish gds views THREADS=8`` with the release 1.1 flow
+unchanged (3 min 10 s), then ``signoff run ... --only power`` and
+``make census`` on that layout, gave the first row of the table below.
+Sign-off's power report by instance placed the power of the registers clocked
+every cycle as the plan's table gives it (the L2 ways' write-data registers
+2.26 mW, their captured data words 0.80 mW, the feedthrough stations
+1.66 mW).
+
+Trials
+------
+
+Each trial is ``make finish`` from synthesis at a fixed thread count, in a
+scratch checkout where the table says so, judged on the flow's figures after
+routing, the census of hold cells (``make census``) and, for the power,
+sign-off's ``power`` check alone (``signoff run ... --only power``): clock,
+sequential and combinational groups of the workload run at TT, in mW.
+Leakage is the flow's cell leakage at SS after threshold recovery
+(``figure 8_vt cell_leakage_slow_uw``); setup and hold are the flow's
+``figure 6_final`` (SS and FF).
+
+=====  ===========================================  ======  =====  =====  =====  =====  =====  ======  =====  =====
+run    layout                                       cells   hold   clock  seq.   logic  total  leak.   setup  hold
+                                                            cells                              (uW)    (ps)   (ps)
+=====  ===========================================  ======  =====  =====  =====  =====  =====  ======  =====  =====
+R15    release 1.3 RTL, release 1.1 flow (8 thr.)   81,462  2,681  6.30   14.33  17.95  38.59  804.0   +13.1  +5.0
+T9a    R15 with the 36 L2 gates in the RTL          82,776  (1)    5.81   11.49  18.05  35.35  1034.1  +15.0  +5.0
+T9b    T9a with the enables gated in synthesis      75,783  4,048  6.89   8.85   18.81  34.55  1000.2  +11.7  +4.5
+       (273 inferred gates; 6 threads)
+T11    T9b with the macro taps from their driving   75,472  2,793  6.90   8.85   18.77  34.52  1018.5  +14.9  +5.0
+       registers and a 90 ps lead
+T12    T11 with the whole tree in LVT               77,519  4,700  --     --     --     --     567.2   -3.3   +3.3
+T13    T11 with the gates' own trees in LVT         75,728  2,966  6.82   8.85   18.49  34.16  625.0   +15.0  +4.8
+T14a   T13, station 1 at most 24 ps ahead (7 thr.)  75,723  3,287  --     --     --     --     661.4   +11.3  +4.6
+T14b   T13, station 1 at most 20 ps ahead (7 thr.)  75,482  2,898  --     --     --     --     650.4   +6.4   +5.0
+=====  ===========================================  ======  =====  =====  =====  =====  =====  ======  =====  =====
+
+(1) Not counted in whole; the census's first rows were 1,152 hold cells on
+the write data into the macros and 1,120 on L1 scan links. T13's power is
+from sign-off's ``slack,clocks,electrical,power,goals`` run on that layout
+(``--only``, 30 min, of which 23 in the clock check), with setup +13.3 ps at
+SS, hold +1.4 ps at FF and port skew 23.1 ps.
+
+What each trial showed:
+
+* T9a: the RTL gates alone took 2.84 mW off the registers, but hold repair
+  put about 1,150 cells on the ways' write data into the macros. At FF the
+  gated write-data registers came within 10 to 20 ps of their macros' clock,
+  whose tap was counted from the nearest free leaf; at the tree stage their
+  hold slack at the macro pins spread from -100 to +100 ps. Cells (82,776)
+  and leakage were over their targets.
+* T9b: synthesis gated 2,102 more register bits behind 273 gates, as in T7b
+  of *Run R8*. Registers fell to 8.85 mW and the synthesized cells from
+  67,759 to 62,782; the clock network rose by 1.1 mW for the gates' trees.
+* T11: each macro's clock tap is now counted from the earlier of the nearest
+  free leaf and the earliest register that drives the macro, with a 90 ps
+  lead in place of 60 (``flow/cts.tcl``, ``flow/config.tcl``). Hold cells
+  at the macros fell from 1,356 to 82 and the global-route hold TNS from
+  -1,687 to -704 ps. Cell leakage at SS stayed at 1,018.5 uW, over the 874
+  uW bound: the 389 gates' own trees, each rooted in a ``BUFx16f``, are SLVT
+  and took the clock network's leakage at SS from 314 to 524 uW.
+* T12: the whole tree in LVT brought leakage to 567 uW, but the longer
+  insertion raised the hold cells to 4,700 and left the flow's final setup
+  at -3.3 ps. Stopped there.
+* T13: only the buffers behind the gates move to LVT once the tree is built
+  (1,265 buffers); the free tree that the port budgets rest on keeps SLVT.
+  Leakage 625.0 uW, hold cells 2,966, power 34.16 mW. This is the release's
+  layout.
+* T14a and T14b bound station 1 at 24 and 20 ps ahead of the mean, because
+  the project's clock report read T13's station 1 at -43.7 ps. Both changed
+  the station's leaves but neither the hold cells nor setup converged (3,287
+  and 2,898 hold cells, setup down to +6.4 ps), and the report read the same
+  -43.7 ps on all three layouts. Sign-off's clock check then read T13's port
+  skew as 23.1 ps, and the report's own fault was found (design review CG-2:
+  its extracted wires were timed without going through a SPEF). The bound
+  stays at 28 ps.
+
+The thread count is fixed at 8 for the release: T13 repeated at 8 threads
+gave the same cells, hold, setup and leakage.
+
+Global-route overflow
+---------------------
+
+T13 ends global routing with 282 tracks over the capacity left by the 25%
+layer adjustment (``figure 5_grt overflow``), and GRT reports 0 edges short
+of real tracks. Of the 278 congested gcells in ``5_route_congestion.rpt``,
+265 are horizontal and 259 of them lie in the macro field between the
+columns, where the way results cross the columns on M6: the cause found in
+*Run R5: overflow* and *Run R8: cells, standard-cell power and global-route
+overflow*. Detailed routing ends with 0 violations. The overflow stays open
+with that cause; across the trials it took values from 229 to 371.
+
+Threshold give-back of the ECO library
+--------------------------------------
+
+``eco_give_back`` (``eco/eco_procs.tcl``) now takes only paths through the
+ECO's cells or through nets that they drive or load. Run in laypnr on T13's
+routed database with the three first cells of the worst path standing in
+for an ECO's cells and a 40 ps margin, it moved 24 cells on two paths
+through those cells' nets; with no ECO cells it moved none.
+
+Not run
+-------
+
+No equivalence proof of the gated RTL against release 1.2's RTL was run:
+the write-data registers hold their value in cycles where release 1.2's load
+a new word, so the two differ at the macros' write-data pins by design, and
+a register-matching proof cannot close. The gating check (design review
+CG-3) compares the two behaviours in simulation instead.
