@@ -103,8 +103,49 @@ foreach name [port_names $block *] {
 }
 set_io_pin_constraint -pin_names $south_pins -region bottom:*
 
-place_pins -hor_layers $pin_layers_hor -ver_layers $pin_layers_ver \
-  -exclude top:$ft_keepout -exclude bottom:$ft_keepout
+# Release 1.3 keeps the pins of release 1.1: every pin but the feedthrough's
+# stands where that release's LEF abstract put it (flow/pin_plan.txt, written
+# by scripts/pin_plan.py). Without the plan, the pins are placed afresh in
+# their edge regions, as in releases 1.0 and 1.1.
+set pin_plan [file join $flow_dir pin_plan.txt]
+if {[file exists $pin_plan]} {
+  set planned 0
+  set handle [open $pin_plan]
+  while {[gets $handle line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    lassign $line name layer x0 y0 x1 y1
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "pin plan: $name is not a port of the block"
+    }
+    # The rectangle is made as given; place_pin would round a 0.069 um pin
+    # to 0.07 um.
+    set bterm [$block findBTerm $name]
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
+      [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    $bpin setPlacementStatus PLACED
+    incr planned
+  }
+  close $handle
+  set unplaced {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL" && [llength [$bterm getBPins]] == 0} {
+      lappend unplaced [$bterm getName]
+    }
+  }
+  if {[llength $unplaced] > 0} {
+    error "pin plan: [llength $unplaced] ports have no pin, such as [lrange $unplaced 0 4]"
+  }
+  puts "pin plan: $planned pins placed from $pin_plan"
+} else {
+  place_pins -hor_layers $pin_layers_hor -ver_layers $pin_layers_ver \
+    -exclude top:$ft_keepout -exclude bottom:$ft_keepout
+}
 
 set ft_groups 1
 foreach previous [lrange $ft_slots 0 end-1] next [lrange $ft_slots 1 end] {

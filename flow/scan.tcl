@@ -129,6 +129,50 @@ proc serpentine {flops strip} {
   return [lmap entry [lsort -index 0 -integer [lsort -index 1 -integer $keyed]] {lindex $entry 2}]
 }
 
+# Orders flops along the serpentine so that the flops behind one clock gate
+# follow each other: a gate's flops stand at their centre in the serpentine
+# and keep their own serpentine order among themselves. A link between two
+# gates' branches, or between a branch and the free tree, meets the skew
+# between them at its hold check, and those links took 258 to 1,120 hold
+# cells on the L1 entries alone across the trials of release 1.3.
+proc serpentine_by_gate {flops strip} {
+  set groups [dict create]
+  set units {}
+  foreach inst $flops {
+    set net [[$inst findITerm CLK] getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      dict lappend groups [[$driver getInst] getName] $inst
+    } else {
+      lassign [$inst getLocation] x y
+      lappend units [list $x $y [list $inst]]
+    }
+  }
+  foreach gate [dict keys $groups] {
+    set members [dict get $groups $gate]
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $members]
+    lappend units [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] [serpentine $members $strip]]
+  }
+  set keyed {}
+  foreach unit $units {
+    lassign $unit x y members
+    set band [expr {int($y / $strip)}]
+    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $members]
+  }
+  set ordered {}
+  foreach entry [lsort -index 0 -integer [lsort -index 1 -integer $keyed]] {
+    lappend ordered {*}[lindex $entry 2]
+  }
+  return $ordered
+}
+
 # Stitches the scan flops by location: the pclk flops on chains of their own,
 # the clk flops split evenly over the rest. The scan output is QN, so every
 # stage inverts the shifted data.
@@ -154,7 +198,7 @@ proc stitch_scan_chains {} {
     if {![dict exists $domains $port]} {
       continue
     }
-    set ordered [serpentine [dict get $domains $port] [expr {20 * $dbu}]]
+    set ordered [serpentine_by_gate [dict get $domains $port] [expr {20 * $dbu}]]
     set count [expr {$port eq "pclk" ? $pclk_chains : $scan_chain_count - $pclk_chains}]
     set total [llength $ordered]
     for {set chain 0} {$chain < $count} {incr chain} {
