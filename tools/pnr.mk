@@ -23,7 +23,7 @@ floorplan: $(FLOORPLAN_DB)
 place: $(PLACE_DB)
 picture: $(PLACE_IMAGE)
 
-$(FLOORPLAN_DB): $(PNR_NETLIST) $(PNR_SETUP) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
+$(FLOORPLAN_DB): $(PNR_NETLIST) $(PNR_SETUP) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pin_plan.txt flow/pdn.tcl
 	@mkdir -p $(@D)
 	$(PNR_ENV) NETLIST=$(PNR_NETLIST) laypnr -exit flow/floorplan.tcl > $(PNR_DIR)/2_floorplan.log 2>&1 \
 	  || { tail -n 30 $(PNR_DIR)/2_floorplan.log; exit 1; }
