@@ -14,6 +14,36 @@ built the same layout), with the feedthrough bits in ten groups between power
 straps and each bit's stations in its pins' column. Each table names the file
 or the command it was read from.
 
+Release 1.3
+-----------
+
+Release 1.3 is a new RTL revision laid out afresh (run R16): the release 1.2
+register ``RET_MISMATCH_COUNT`` is in the RTL, and the clock-gating plan of
+*Axbridge-TLB specification*, section "Clock gating (release 1.3)", gates
+the L2 ways' word registers in the RTL and the register enables of eight bits
+or more in synthesis. For the chip it changes the following:
+
+* The netlist, the SS and FF Liberty views, the SPEF and the GDS are new
+  (``make gds views``). The block holds 389 clock gates (``ICGx1``), each
+  with its test enable on ``scan_en``, so that shift clocks every flop
+  whatever the enables hold; capture clocks the gated flops by their
+  enables.
+* The clock tree runs through the gates; the buffers of each gate's own tree
+  are LVT, the free tree SLVT. Insertion delay, skew and the port registers'
+  spread are given in the README's release 1.3 table from run R16.
+
+It does not change the following:
+
+* the pins, their order and the LEF abstract, which are byte for byte those
+  of release 1.1 (the floorplan places each pin from release 1.1's abstract);
+* the outline, the grid, the register map beyond release 1.2, the latencies
+  at the ports, the throughput, the feedthrough's two cycles and the port
+  budgets (``make port-budget``: every port group keeps at least +6 ps of
+  hold at FF).
+
+The figures in the sections below are those of release 1.1 where not
+stated otherwise.
+
 Release 1.2
 -----------
 
@@ -214,7 +244,7 @@ functional mode. Minimum delays are 0 everywhere. Every input is driven by
 ``BUFx4_ASAP7_75t_R`` and every output carries 4 fF. Setup has 25 ps of clock
 uncertainty and hold 10 ps, with 5% derates on cells and nets.
 
-We read each group's worst slack on the routed database with
+Each group's worst slack on the routed database is read with
 ``make port-budget`` (``scripts/port_budget.tcl``). It loads
 ``build/pnr/6_final.def`` and ``6_final.spef`` with ``constraints/func.sdc``
 and propagated clocks, once with the SS libraries for setup and once with the

@@ -282,3 +282,40 @@ Seen to fail: a scratch list with a comment-only change and a text that is
 not in the file gave "survived" and "error" for them, "14 of 16 caught" and
 exit 1. The path where the unmutated copy fails was not exercised. The
 `resets` run passed with both reset mutants, so it adds nothing here.
+
+Release 1.3
+-----------
+
+Checks added or changed in release 1.3, each seen to fail once:
+
+* ``make gating-check`` (``scripts/gating_check.sh`` with
+  ``tests/checkers/l2_gating_checker.sv`` bound to ``l2_tlb``): on a copy of
+  the RTL with ``scrub_pending`` dropped from ``wdata_load``, 11 of 12 runs
+  clean and 44 checker errors in ``test=apb`` (first ``way 1 tag write
+  8000000010360001, ungated 8000000000000000``), exit 1, while the bench
+  passes every run; with ``hit_q`` dropped from the data words' gate, 0 of 12
+  clean; with the checker's ``bind`` removed or its file missing, 0 of 12
+  (no checker summary, or no verdict). On the RTL: 12 of 12 clean, 6 s.
+* ``make gatesim-starts`` (``scripts/gatesim_starts.sh``): release 1.1's
+  bench on release 1.1's synthesized netlist fails starts 12 and 39 of 60
+  (``completion ... with no MISS outstanding`` at cycle 0, the R12 erratum),
+  exit 1; a missing netlist fails every start. The present bench passes 60
+  of 60 on the same netlist and on release 1.3's synthesized netlist (about
+  4 min, most of it the Verilator build). Flops come from the kit's
+  Verilator stand-in (``dff.v``): with the kit's table models, Verilator
+  5.046 passed a new value through two flops on one edge.
+* ``make mutant-proofs`` with the clock-gate model in
+  ``scripts/mutant_miter.tcl``: a mutant that drops ``scrub_pending`` from
+  ``wdata_load`` and one that drops ``hit_q`` from the data words' gate are
+  both reported as different (frame 5); before the model the miter stopped
+  at the first clock gate. The five listed claims hold (1 min 26 s).
+* ``make counter-mutants`` on the RTL: 15 of 15 caught in 9 s.
+* ``make lint``: with the waiver on ``scan_in`` removed, exit 2 on
+  ``UNUSEDSIGNAL``; with it, exit 0.
+* ``make check-clock`` timed through a SPEF: on the T13 layout, timed
+  straight after extraction, it read station 1 at -43.7 ps (FAIL) on three
+  layouts alike, against sign-off's port skew of 23.1 ps; through the SPEF
+  it reads +24.5 ps worst.
+* The ECO library's give-back (``eco_give_back``), on T13's routed
+  database: with three cells of the worst path as the ECO's cells it moved
+  24 cells on two paths through their nets; with no ECO cells, none.

@@ -3,8 +3,8 @@ Run R12: gate simulation of the clock-gated netlist
 
 Trial T7b put the register enables of eight bits or more behind clock gates
 in synthesis (``r8_area_power.rst``), and its synthesized netlist then failed
-sign-off's gate simulation from one random start in every run (R9). We
-repeated that run and traced the failing output back to its registers.
+sign-off's gate simulation from one random start in every run (R9). That run
+was repeated and the failing output traced back to its registers.
 
 Reproduction
 ------------
@@ -26,8 +26,8 @@ What was seen
 -------------
 
 The error comes at the testbench's first sample (cycle 0, 1.0 ns, the
-first clock edge being at 0.42 ns), with ``rst_n`` low since time zero. We
-rebuilt the failing run with probes on the reset and completion registers:
+first clock edge being at 0.42 ns), with ``rst_n`` low since time zero. The
+failing run was rebuilt with probes on the reset and completion registers:
 
 =================================  ========  ===========  =======
 register or output                 power-up  cycle 0      cycle 1
@@ -143,9 +143,9 @@ Fix in release 1.2
 
 The change is carried by the bench of the functional ECO (release 1.2), which
 patches a copy of ``tb/``. Release 1.1's frozen bench keeps the erratum, so
-its runs can still fail at cycle 0 from such a start. We built the ECO's
-bench on the ECO's RTL in Verilator as sign-off does (``--binary --timing``
-with ``--x-assign unique --x-initial unique``) and ran ``+test=latency
+its runs can still fail at cycle 0 from such a start. The ECO's bench was
+built on the ECO's RTL in Verilator as sign-off does (``--binary --timing``
+with ``--x-assign unique --x-initial unique``) and run with ``+test=latency
 +verilator+rand+reset+2 +verilator+seed+16``:
 
 =================================  ==============================================

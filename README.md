@@ -9,37 +9,63 @@ a return-address check, a two-station feedthrough of the 300-bit L2 cache
 bus, and an APB slave on its own clock. It is one flat ASAP7 block at
 1.2 GHz (833.33 ps), routed to GDS.
 
-**Status: release 1.2 is signed off and tagged `v1.2` (commit
-`99fe1f9`).** Release 1.2 is release 1.1 with one functional ECO,
-`return_count`, which adds the `RET_MISMATCH_COUNT` register at 0x28 by a
-script on the routed release 1.1 database. The whole run R13, `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of commit `034b350` with an
-empty build folder, rebuilt the release 1.1 database and the ECO on it and
-gave SIGNOFF PASS for both configurations and wrote the ECO's record
-([excerpt](runs/r13_signoff_excerpt.txt)). The release run R14, `make
-signoff SIGNOFF_ARGS=--release` from a clean checkout of `99fe1f9` (R13's
-inputs with the record committed) with an empty build folder, rebuilt both
-layouts again and gave SIGNOFF PASS under the release bars for both: 29
-checks passed for release 1.1 and 30 for the ECO, each record compared, and
-the own checks of both layouts passed
-([excerpt](runs/r14_release_excerpt.txt)). R14's figures equal R13's.
-Tags are not carried by every checkout: `git tag v1.2 99fe1f9`, `git tag
-v1.1 a5d4379` and `git tag v1.0 fa3b4d1` set them again. What stays open
-is listed under "Status" below.
+**Status: release 1.3 is @STATUS13@** Release 1.3 is a new RTL
+revision: it takes in the release 1.2 ECO (`RET_MISMATCH_COUNT` at 0x28)
+and the bench fix of run R12, and clock-gates the L2 ways' word registers in
+the RTL and the register enables of eight bits or more in synthesis, so that
+the standard-cell power of the workload run and the routed hold cells meet
+the two targets that release 1.1 left open. What stays open is listed under
+"Status" below. Tags are not carried by every checkout: `git tag v1.2
+99fe1f9`, `git tag v1.1 a5d4379` and `git tag v1.0 fa3b4d1` set them again.
 
 ![Routed block, floorplan view](doc/images/layout.png)
 
-The picture is the routed block of release 1.1 (run R8, the same layout as
-R10), drawn by `make readme-picture`: the L2 macro columns 0 to 5 with their
-ways, the walk-cache column, the feedthrough with its two stations and its
-run on M7, and the pin groups on each edge.
+The picture is the routed block of release 1.3 (the layout of trial T13 and
+of run R16), drawn by `make readme-picture`: the L2 macro columns 0 to 5
+with their ways, the walk-cache column, the feedthrough with its two
+stations and its run on M7, and the pin groups on each edge.
+
+## Release 1.3: clock gating
+
+The clock-gating plan is in *Axbridge-TLB specification*, section "Clock
+gating (release 1.3)", with its derivation from the power report; its
+review, CG-1 to CG-9, is in *Axbridge-TLB design review*; the trials are in
+[runs/r16_clock_gating.rst](runs/r16_clock_gating.rst).
+
+- RTL (frozen for release 1.3 at commit `b49107d`): 36 gates through the
+  `clock_gate` wrapper on the L2 ways' write-data registers (enable
+  `wdata_load`, a registered superset of every cycle that can write) and
+  captured data words (enable: a lookup read, the cycle after a hit, or
+  reset), 2,088 flops. Every gate's test enable is `scan_en`.
+- Synthesis gates the register enables of eight bits or more (273 gates over
+  2,102 bits); the scan swap joins their test enables to `scan_en`.
+- Layout: each macro's clock tap counts 90 ps ahead of the nearest free leaf
+  or of the earliest register that drives the macro, whichever comes first;
+  the buffers of each gate's own tree move to LVT once the tree is built.
+  The feedthrough stations stay clocked every cycle, as the interface's
+  feedthrough rule requires.
+
+@TABLE13@
+
+## Earlier releases from their tags
+
+Each tag rebuilds its release: `git checkout v1.2` (or `v1.1`, `v1.0`) in
+a clean checkout, then `make signoff` (release 1.2 also builds and signs off
+the ECO, `make eco-layout eco-signoff`). The locked bench is now release
+1.2's, so the sign-off `lock` item of those tags fails: tag `v1.1` and `v1.0`
+hold release 1.1's bench and `v1.2` the release 1.1 bench beside the ECO's
+test patch. Every other check runs as it did. Tag `v1.2` was rebuilt this
+way for this release (`make eco-layout` from a clean checkout, 7 min; its
+ECO picture, redrawn from that build, is the one below).
 
 ## Release 1.2: the ECO return_count
 
 The ECO counts the return-check results with `dc_ret_result_mismatch` = 1
 in a new register at 0x28 (*Axbridge-TLB interface*, section "Registers"),
-and an access to 0x28 no longer completes with `pslverr`. The frozen RTL,
-bench, constraints and flow of `v1.1` stay as tagged:
+and an access to 0x28 no longer completes with `pslverr`. In tag `v1.2`
+the frozen RTL, bench, constraints and flow of `v1.1` stay as tagged, and
+the ECO's files (removed from main in release 1.3, whose RTL and bench hold
+the change) work so:
 
 - `eco/return_count/rtl.patch` and `test.patch` are applied by `make` to a
   copy in `build/eco/return_count/src/`; the test patch holds the reference
@@ -56,8 +82,14 @@ bench, constraints and flow of `v1.1` stay as tagged:
   of the changed registers' latency and stitches them into scan chain 8,
   repairs their setup and routes incrementally. `eco/eco_setup.tcl` and
   `eco/eco_hold.tcl` repair on extracted wires, one corner a session, only
-  where a path through the ECO's cells misses its margin, and move start
-  cells on paths that the ECO's wires slowed one threshold faster.
+  where a path through the ECO's cells misses its margin, and then move
+  cells one threshold faster on the block's worst paths below the setup
+  margin. That give-back walked the whole block, not only paths that the
+  ECO's wires slowed: it moved the cells of the release's worst path
+  (`ptw_resp_valid` into the walk sequencer), which no ECO wire touched.
+  From release 1.3 the library's give-back takes only paths through the
+  ECO's cells or the nets they drive or load
+  ([runs/r16_clock_gating.rst](runs/r16_clock_gating.rst)).
 - `signoff/axbridge_tlb_return_count.toml` includes the same locked limits,
   points at the patched RTL and bench and at the ECO's netlist, database,
   DEF and GDS, and holds the ECO to its start with a `[frozen]` table and
@@ -66,8 +98,11 @@ bench, constraints and flow of `v1.1` stay as tagged:
 ![The ECO's cells on the routed block](doc/images/eco_return_count.png)
 
 The ECO's cells (yellow) and the start cells it removed (magenta outlines)
-in the channel beside column 5, drawn by `make eco-picture` from the ECO's
-DEF against release 1.1's; `doc/images/eco_return_count_closeup.png` shows
+in the channel beside column 5, drawn by `make eco-picture` in tag `v1.2`
+from the ECO's DEF against release 1.1's; the picture committed with
+release 1.2 came from an earlier ECO layout and its legend said 228 cells
+added, where the released ECO's DEF and sign-off's frozen figure give 218;
+it was redrawn from the rebuilt tag for release 1.3. `doc/images/eco_return_count_closeup.png` shows
 them with their wires.
 
 | figure | release 1.1 (R13, R14) | ECO (R13, R14) | target |
@@ -189,9 +224,68 @@ estimate, and DRC and LVS take them as black boxes.
 
 ## Status
 
-The RTL is frozen at commit `d63b059`; later RTL changes need a reason
-from a report, a review or a failing test. None was made to `rtl/`; the
-functional change of release 1.2 is the ECO patch in `eco/return_count/`.
+**RTL freeze of release 1.3: commit `b49107d`.** Later RTL changes need a
+reason from a report, a review or a failing test. Releases 1.0 to 1.2 kept
+the RTL frozen at `d63b059`; release 1.3 changed it for the release 1.2
+ECO (commit `d2423ff`, the reason being the ECO and the R12 bench erratum),
+the clock gates of its plan (`0570dd7`), a lint waiver on `scan_in`, and the
+declaration order that design review CG-1 found (`b49107d`).
+
+Release 1.3, closed:
+
+- The RTL revision (step 0): the release 1.2 ECO's RTL and test patches in
+  `rtl/`, `tb/`, `model/` and `tests/cases/` (commit `d2423ff`);
+  `signoff lock` passes. `eco/return_count/` and the ECO's sign-off
+  configuration left main's make, CI and `signoff/`; the ECO library stays.
+  The release 1.1 flow on this RTL is run R15, the first row of the table.
+- The clock-gating plan in the specification, its review (CG-1 to CG-9 in
+  *Axbridge-TLB design review*, each with its case, fix and covering check)
+  and its RTL, synthesis and layout (trials T9a to T16,
+  [runs/r16_clock_gating.rst](runs/r16_clock_gating.rst)).
+- Standard-cell power and hold cells: both targets of release 1.1 met; the
+  two rows left `signoff/pending`, which is empty.
+- Pins: every pin but the feedthrough's stands at its place in release 1.1's
+  LEF abstract; the LEF abstract and pin listing of release 1.3 equal release
+  1.1's byte for byte (T16, R16).
+- Own checks new in release 1.3: `make gating-check` (a checker of the L2
+  gated registers bound to the RTL beside the twelve bench runs; 44 errors
+  with `scrub_pending` dropped from `wdata_load`, which the locked bench
+  passes), `make gatesim-starts` (the latency run on a netlist from random
+  starts 1 to 60: 60 of 60 on the synthesized netlist of release 1.3;
+  release 1.1's bench fails 2 of 60 on release 1.1's synthesized netlist),
+  `make counter-mutants` on the RTL (15 of 15), the mutant proofs' miter
+  with a model of the clock gate (five of five claims), and the clock
+  report timed through a SPEF (design review CG-2).
+- The ECO library's threshold give-back takes only paths through the ECO's
+  cells or their nets, and the ECO picture's legend gives the released
+  ECO's 218 cells (both in the README's release 1.2 section).
+- `make lint` passes: `scan_in` carries a lint waiver, and the cell model's
+  warnings no longer stop it (it had stopped on them before).
+
+Release 1.3, open:
+
+- Global routing ends with 435 tracks over the capacity left by its 25%
+  layer adjustment (T16; `figure 5_grt overflow`), none over the real
+  capacity; 389 of the 431 congested gcells are horizontal edges in the
+  macro field, where the way results cross the columns on M6 (the cause of
+  runs R5 and R8). Detailed routing ends with 0 violations.
+- The equivalence of the gated RTL with release 1.2's RTL is not proved:
+  the write-data registers keep their value where release 1.2's load a new
+  word, so the two differ at the macros' write-data pins by design and a
+  register-matching proof cannot close. `make gating-check` compares the two
+  behaviours in simulation on the twelve bench runs.
+- The locked bench does not see a dropped `scrub_pending` term of the write
+  enable, nor a dropped `hit_q` term of the data words' gate (design review
+  CG-3, CG-4); only `make gating-check` does. The counter's tests have no
+  mutant of the `RET_EN` rule or of the APB-only reset, and the `resets` run
+  reads no 0x28 after a core reset.
+- The flow's final report reads setup on output ports against laypnr's own
+  reference edge (+6.8 ps on `agu2_resp_paddr[42]` in T16, where OpenROAD
+  and sign-off read far more); sign-off's figure is the one judged.
+- The clock-pin slew of one L2 gate's clock input reads 57.1 ps at TT in
+  the project's clock report, against the 60 ps limit.
+- `make gatesim-starts` was run on the synthesized netlist only, and is not
+  part of CI or `make signoff`.
 
 Release 1.2, closed:
 
@@ -218,7 +312,8 @@ Release 1.2, closed:
   the default draw (the survivors are release 1.1's).
 - The pending rows of the project's own figures take keys without a colon.
 
-Release 1.2, open:
+Release 1.2, open (as tagged in `v1.2`; release 1.3 carries the bench fix
+in `tb/` and runs the counter mutants in CI as `make counter-mutants`):
 
 - The bench erratum stays in release 1.1's frozen bench: a random start
   can still fail its gate simulation (the latency run failed from 5 and 3
@@ -234,10 +329,12 @@ Release 1.2, open:
   ([runs/own_checks.rst](runs/own_checks.rst)). It has no mutant of the
   `RET_EN` rule or of the APB-only reset, which lie outside the register
   file, and the `resets` run reads no 0x28 after a core reset, so only the
-  `apb` run's reset case checks that. It is not part of CI or `make signoff`.
+  `apb` run's reset case checks that. In release 1.3 the same 15 mutants
+  run on the RTL as `make counter-mutants`, in CI and `make signoff`, with
+  the same two gaps, since the locked bench is unchanged.
 - The ECO's threshold give-back moved 92 logic cells of the start one
   threshold faster, which sign-off counts as resized.
-- `tb/README.rst`, frozen with the bench, still gives the scan shift
+- `tb/README.rst`, locked with the bench, still gives the scan shift
   script's usage without the scan description that it now requires.
 
 Release 1.1, closed:
@@ -337,10 +434,9 @@ The test command, which CI runs, is
 | `make power-sources` | sign-off feed points at the bump grid, after a layout change |
 | `make signoff` | everything from a clean checkout, the whole sign-off run and the own checks (`SIGNOFF_ARGS=--record` records `runs/signoff.csv`) |
 | `make model` | the protocol models (not in CI) |
-| `make eco-source eco-function` | the ECO's patched copy of the RTL and bench, and its function checks |
-| `make eco-layout` | the ECO on the release 1.1 database, to GDS and views in `build/eco/return_count/` |
-| `make eco-checks eco-picture` | the own checks on the ECO's layout, and its pictures |
-| `make eco-signoff` | the ECO's sign-off run and own checks (`make signoff` runs it after the release's) |
+| `make gating-check` | the twelve bench runs with the checker of the L2 gated registers bound in (CI, `make signoff`) |
+| `make counter-mutants` | 15 hand-made mutants of `RET_MISMATCH_COUNT`, each run on the bench (CI, `make signoff`) |
+| `make gatesim-starts` | the bench's latency run on a netlist (`NETLIST=`, the synthesized one by default) from random starts 1 to 60 |
 
 `build/` may be a link to a cache folder. Every stage is redone when the
 content of its inputs changes.
