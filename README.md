@@ -9,7 +9,7 @@ a return-address check, a two-station feedthrough of the 300-bit L2 cache
 bus, and an APB slave on its own clock. It is one flat ASAP7 block at
 1.2 GHz (833.33 ps), routed to GDS.
 
-**Status: release 1.3 is @STATUS13@** Release 1.3 is a new RTL
+**Status: release 1.3 is in sign-off; release 1.2 is signed off and tagged `v1.2` (commit `99fe1f9`).** Release 1.3 is a new RTL
 revision: it takes in the release 1.2 ECO (`RET_MISMATCH_COUNT` at 0x28)
 and the bench fix of run R12, and clock-gates the L2 ways' word registers in
 the RTL and the register enables of eight bits or more in synthesis, so that
@@ -45,7 +45,27 @@ review, CG-1 to CG-9, is in *Axbridge-TLB design review*; the trials are in
   The feedthrough stations stay clocked every cycle, as the interface's
   feedthrough rule requires.
 
-@TABLE13@
+| figure | release 1.2 (R13, R14) | step 0: release 1.3 RTL, release 1.1 flow (R15) | release 1.3 (T16) | target |
+|---|---|---|---|---|
+| standard-cell power, workload run (clock, registers, logic) | 38.98 mW (6.11, 14.40, 18.47) | 38.59 mW (6.30, 14.33, 17.95) | 32.91 mW (5.68, 8.89, 18.34) | at most 36.45 mW |
+| hold cells (`make census`) | 3,169 | 2,681 | 2,068 | at most 3,000 |
+| routed cells | 81,699 | 81,462 | 73,743 | at most 82,000 |
+| clock gates | 80 | 80 | 389 (116 in the RTL, 273 from synthesis) | |
+| setup at SS, func | +20.8 ps | +13.1 ps (flow) | +14.5 ps | at least +10 ps |
+| hold at FF, func | +0.9 ps | +5.0 ps (flow) | +4.3 ps | at least +0.5 ps |
+| hold at the port registers, FF | +7.1 ps or more | -- | +7.9 ps or more (`ptw_resp_entry[26]`) | at least +6 ps |
+| cell leakage at SS (flow) | 832.3 uW (release 1.1) | 804.0 uW | 679.0 uW | at most 874 uW |
+| SLVT share of the routed cells | 4.0% (release 1.1) | -- | 3.1% | at most 12% |
+| pins, LEF abstract | release 1.1's | placed afresh | release 1.1's, byte for byte | as release 1.1 |
+| global-route overflow | 744 (release 1.1) | 229 | 435 | reported with its cause |
+
+Release 1.2's figures are sign-off's of R13 and R14 but the hold cells
+(census of the ECO layout rebuilt from tag `v1.2`) and the leakage and SLVT
+share of release 1.1. R15's are the flow's own and sign-off's power check
+alone. T16's power, setup and hold are sign-off's `--only slack,power` run
+on that layout, its cells, hold cells, leakage and overflow the flow's and
+the census, its port hold `make port-budget` and its SLVT share
+`scripts/slvt_share.tcl`.
 
 ## Earlier releases from their tags
 
