@@ -185,6 +185,7 @@ set station_clock_lead 50               ;# ps at the slow corner, station 1 ahea
 set station_clock_offset 28             ;# ps at the slow corner, station 1 ahead of the register mean at most
 set station_clock_least 10              ;# ps at the slow corner; a leaf with less to gain stays
 set station_delay_buffer BUFx2_ASAP7_75t_SL
+set station_run_buffer BUFx12f_ASAP7_75t_SL  ;# drives a station run whose own driver is logic
 set small_clock_limit  10               ;# registers; a clock this small is buffered by hand
 set small_clock_buffer BUFx4_ASAP7_75t_SL
 set hold_margin        -8               ;# ps at global route, where hold reads worse than extracted

@@ -71,6 +71,37 @@ if {$kept_nets != $station_flops} {
 }
 puts "station run: $kept_nets nets from the north fence to station 2 kept from repair"
 
+# A run driven by logic (the control bits' reset gate, a NOR2) gets a buffer
+# in the north fence to drive it: the NOR2x2 of ctrl[6] read 336.9 ps of slew
+# at station 2 at SS in run R16, over the kit's 320 ps. The data and ECC runs
+# start at an inverter already.
+set run_buffers 0
+set kept_runs [lsearch -all -inline -not [lmap net [$block getNets] {expr {[$net isDoNotTouch] ? $net : ""}}] ""]
+foreach net $kept_runs {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match BUF* $master] || [string match INV* $master] || [[$inst getMaster] isSequential]} {
+    continue
+  }
+  set feed [odb::dbNet_create $block "[$net getName]_run_feed"]
+  $net setDoNotTouch 0
+  $driver disconnect
+  $driver connect $feed
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $station_run_buffer] "station_run_buffer_$run_buffers"]
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $net setDoNotTouch 1
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  $north_group addInst $buffer
+  incr run_buffers
+}
+puts "station run: $run_buffers runs driven by logic get a buffer of their own"
+
 # GLOBAL PLACEMENT
 
 # The placer's own buffering passes are not kept. In R6 they left 12,000
