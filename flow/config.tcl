@@ -189,7 +189,7 @@ set station_run_buffer BUFx12f_ASAP7_75t_SL  ;# drives a station run whose own d
 set small_clock_limit  10               ;# registers; a clock this small is buffered by hand
 set small_clock_buffer BUFx4_ASAP7_75t_SL
 set hold_margin        -8               ;# ps at global route, where hold reads worse than extracted
-set port_hold_margin   3                ;# ps more on port paths, for flat timing at the chip
+set port_hold_margin   5                ;# ps more on port paths, for flat timing at the chip
 
 # Placement estimates read up to 120 ps better than global routes on the long
 # nets from the L2 macros' outputs, so repair after the tree keeps a margin.
