@@ -50,6 +50,8 @@ T14b   T13, station 1 at most 20 ps ahead (7 thr.)  75,482  2,898  --     --    
 T15    T13 with release 1.1's pins                  76,866  3,840  --     --     --     --     620.1   +14.5  +5.0
 T16    T15, each gate's flops in a row on the       73,743  2,068  5.68   8.89   18.34  32.91  679.0   +6.8   +5.3
        scan chains
+T17    T16, a buffer driving each control-bit run   75,756  2,234  6.50   8.86   18.35  33.70  614.7   +2.5   +5.1
+T18    T17, port paths repaired to 5 ps more hold   76,038  2,348  6.49   8.87   18.43  33.79  660.2   +9.9   +4.9
 =====  ===========================================  ======  =====  =====  =====  =====  =====  ======  =====  =====
 
 (1) Not counted in whole; the census's first rows were 1,152 hold cells on
@@ -101,12 +103,31 @@ What each trial showed:
   rose to 3,840, 759 of them on L1 scan links.
 * T16: the scan stitch keeps the flops behind each clock gate in a row on
   the serpentine, so that a chain link meets the skew between two gates'
-  branches only once per gate: hold cells 2,068, of which none above 50 on
-  a scan link, and 73,743 cells. The LEF abstract and pin listing equal
-  release 1.1's. This is the release's layout. The flow's final setup
+  branches only once per gate: hold cells 2,068, and none of the census's eight
+  largest groups on a scan link (all eight at ports), and 73,743 cells. The LEF abstract and pin listing equal
+  release 1.1's. The flow's final setup
   figure, +6.8 ps on ``agu2_resp_paddr[42]``, is laypnr's reading of the
   output's reference edge; OpenROAD on the same DEF and SPEF reads +52.9 ps
   there and +15.2 ps worst (``u_l2_tlb.way[3].data_q[38]``).
+* Run R16 on T16's inputs failed sign-off's ``electrical`` check on one pin
+  (stopped there): ``u_feedthrough.station2_ctrl[6]/D`` read 336.9 ps of
+  slew at SS, over the kit's 320 ps. The control bits' runs start at the
+  reset gate (a ``NOR2x2``), which drives the 175 um run to station 2 alone.
+  The other checks that had ended passed (lock, design, bench, coverage,
+  mutants, gate simulation 24 of 24, equivalence, RTL, structure, crossings,
+  slack, power, IR, routing, DRC, LVS).
+* T17: each station run driven by logic gets a ``BUFx12f`` driver in the
+  north fence (12 runs); the slew at ``station2_ctrl[6]`` reads 115 ps, and
+  sign-off's ``slack,electrical,power`` run passed (setup +16.3 ps, hold
+  +3.0 ps, 33.70 mW). ``make port-budget`` read an APB input at +5.1 ps of
+  hold at FF, under the +6 ps every port register keeps for the chip.
+* T18: port paths are repaired with 5 ps more hold margin, not 3: every port
+  group +6.9 ps or more at FF (``apb_pwdata[22]``), 2,348 hold cells, the
+  LEF abstract and pin listing equal to release 1.1's. This is the layout of
+  the release run R16. Sign-off's ``slack,electrical,power`` run on T18
+  passed: setup +15.3 ps at SS, hold +3.3 ps at FF, 33.79 mW. The flow's
+  final setup figures of T17 and T18 (+2.5 and +9.9 ps) are again laypnr's
+  output reference edge.
 
 The thread count is fixed at 8 for the release: T13 repeated at 8 threads
 gave the same cells, hold, setup and leakage.

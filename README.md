@@ -299,13 +299,18 @@ Release 1.3, open:
   CG-3, CG-4); only `make gating-check` does. The counter's tests have no
   mutant of the `RET_EN` rule or of the APB-only reset, and the `resets` run
   reads no 0x28 after a core reset.
-- The flow's final report reads setup on output ports against laypnr's own
-  reference edge (+6.8 ps on `agu2_resp_paddr[42]` in T16, where OpenROAD
-  and sign-off read far more); sign-off's figure is the one judged.
 - The clock-pin slew of one L2 gate's clock input reads 57.1 ps at TT in
   the project's clock report, against the 60 ps limit.
-- `make gatesim-starts` was run on the synthesized netlist only, and is not
-  part of CI or `make signoff`.
+- `make gatesim-starts` passes 60 of 60 starts on the synthesized netlist
+  (T16) but fails all 60 on the routed netlist of T16 (`an L2 hit read the
+  page tables` near cycle 4,650), where sign-off's gate simulation passes
+  the same routed netlist from its own starts (24 of 24 in R16). The cause
+  was not found; the script's flop models were only checked on synthesized
+  netlists, which hold no clock-tree buffers. It is not part of CI or `make
+  signoff`.
+- The flow's final report reads setup on output ports against laypnr's own
+  reference edge (+2.5 to +9.9 ps in T16 to T18, where OpenROAD and
+  sign-off read +14.5 ps or more); sign-off's figure is the one judged.
 
 Release 1.2, closed:
 
