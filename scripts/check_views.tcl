@@ -76,7 +76,8 @@ proc rtl_ports {path top} {
   set inside [regexp {\(\s*$} [lindex $lines $start]]
   set inside [expr {$inside && ![regexp {#\(\s*$} [lindex $lines $start]]}]
   for {set index [expr {$start + 1}]} {$index < [llength $lines]} {incr index} {
-    set line [regsub {//.*$} [lindex $lines $index] ""]
+    # Line comments and one-line block comments (lint waivers) are dropped.
+    set line [regsub {//.*$} [regsub -all {/\*.*?\*/} [lindex $lines $index] ""] ""]
     if {!$inside} {
       if {[regexp {^\s*\)\s*\(\s*$} $line]} {
         set inside 1
