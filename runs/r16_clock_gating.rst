@@ -143,9 +143,9 @@ columns, where the way results cross the columns on M6: the cause found in
 *Run R5: overflow* and *Run R8: cells, standard-cell power and global-route
 overflow*. Detailed routing ends with 0 violations. The overflow stays open
 with that cause; across the trials it took values from 229 to 435. The
-release's layout (T16) ends with 435 tracks over the adjusted capacity and
-again none over the real one; 389 of its 431 congested gcells are
-horizontal edges in the macro field.
+release's layout (T18, built again in R16) ends with 355 tracks over the
+adjusted capacity and again none over the real one; 301 of its 350
+congested gcells are horizontal edges in the middle of the macro field.
 
 Threshold give-back of the ECO library
 --------------------------------------

@@ -9,7 +9,8 @@ a return-address check, a two-station feedthrough of the 300-bit L2 cache
 bus, and an APB slave on its own clock. It is one flat ASAP7 block at
 1.2 GHz (833.33 ps), routed to GDS.
 
-**Status: release 1.3 is in sign-off; release 1.2 is signed off and tagged `v1.2` (commit `99fe1f9`).** Release 1.3 is a new RTL
+**Status: release 1.3 is signed off (runs R16 and R17) and tagged `v1.3`.**
+Release 1.3 is a new RTL
 revision: it takes in the release 1.2 ECO (`RET_MISMATCH_COUNT` at 0x28)
 and the bench fix of run R12, and clock-gates the L2 ways' word registers in
 the RTL and the register enables of eight bits or more in synthesis, so that
@@ -45,27 +46,46 @@ review, CG-1 to CG-9, is in *Axbridge-TLB design review*; the trials are in
   The feedthrough stations stay clocked every cycle, as the interface's
   feedthrough rule requires.
 
-| figure | release 1.2 (R13, R14) | step 0: release 1.3 RTL, release 1.1 flow (R15) | release 1.3 (T16) | target |
+Run R16 is `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
+commit `5d5c719` with an empty build folder: SIGNOFF PASS, 28 checks passed,
+the record written ([excerpt](runs/r16_r17_signoff_excerpt.txt)). Its own
+checks then stopped at the views check, whose RTL port parser did not read
+the new lint waiver on `scan_in`; with the parser fixed (`2780aa0`) every
+own check passed on R16's build (views 32 of 32). The record is committed in
+`62c5b9e`, and the release run R17, `signoff run --release` on that commit
+with R16's build, gave @R17@. The commits after `5d5c719` change no input of
+the layout or of sign-off.
+
+| figure | release 1.2 (R13, R14) | step 0: release 1.3 RTL, release 1.1 flow (R15) | release 1.3 (R16, R17) | target |
 |---|---|---|---|---|
-| standard-cell power, workload run (clock, registers, logic) | 38.98 mW (6.11, 14.40, 18.47) | 38.59 mW (6.30, 14.33, 17.95) | 32.91 mW (5.68, 8.89, 18.34) | at most 36.45 mW |
-| hold cells (`make census`) | 3,169 | 2,681 | 2,068 | at most 3,000 |
-| routed cells | 81,699 | 81,462 | 73,743 | at most 82,000 |
+| standard-cell power, workload run (clock, registers, logic) | 38.98 mW (6.11, 14.40, 18.47) | 38.59 mW (6.30, 14.33, 17.95) | 33.79 mW (6.49, 8.87, 18.43), -16.6% against release 1.0 | at most 36.45 mW |
+| hold cells (`make census`) | 3,169 | 2,681 | 2,348 | at most 3,000 |
+| routed cells | 81,699 | 81,462 | 76,038 | at most 82,000 |
 | clock gates | 80 | 80 | 389 (116 in the RTL, 273 from synthesis) | |
-| setup at SS, func | +20.8 ps | +13.1 ps (flow) | +14.5 ps | at least +10 ps |
-| hold at FF, func | +0.9 ps | +5.0 ps (flow) | +4.3 ps | at least +0.5 ps |
-| hold at the port registers, FF | +7.1 ps or more | -- | +7.9 ps or more (`ptw_resp_entry[26]`) | at least +6 ps |
-| cell leakage at SS (flow) | 832.3 uW (release 1.1) | 804.0 uW | 679.0 uW | at most 874 uW |
-| SLVT share of the routed cells | 4.0% (release 1.1) | -- | 3.1% | at most 12% |
-| pins, LEF abstract | release 1.1's | placed afresh | release 1.1's, byte for byte | as release 1.1 |
-| global-route overflow | 744 (release 1.1) | 229 | 435 | reported with its cause |
+| setup at SS, func | +20.8 ps | +13.1 ps (flow) | +15.3 ps | at least +10 ps |
+| hold at FF, func | +0.9 ps | +5.0 ps (flow) | +3.3 ps | at least +0.5 ps |
+| hold at the port registers, FF | +7.1 ps or more | -- | +6.9 ps or more (`apb_pwdata[22]`) | at least +6 ps |
+| port skew at SS | 38.5 ps | -- | 30.4 ps | at most 41.7 ps |
+| static IR drop | 2.33% | -- | 2.30% | at most 3% per rail |
+| cell leakage at SS (flow) | 832.3 uW (release 1.1) | 804.0 uW | 660.2 uW | at most 874 uW |
+| SLVT share of the routed cells | 4.0% (release 1.1) | -- | 3.0% | at most 12% |
+| feedthrough segment 2 on M7 | 96.3% (release 1.1) | -- | 96.6% | at least 95% |
+| pins, LEF abstract, pin listing | release 1.1's | placed afresh | release 1.1's, byte for byte | as release 1.1 |
+| latencies, throughput, feedthrough | 2, 5 (t+7), 3.0, 2 cycles | -- | 2, 5 (t+7), 3.0, 2 cycles | unchanged |
+| global-route overflow | 744 (release 1.1) | 229 | 355 | reported with its cause |
 
 Release 1.2's figures are sign-off's of R13 and R14 but the hold cells
-(census of the ECO layout rebuilt from tag `v1.2`) and the leakage and SLVT
-share of release 1.1. R15's are the flow's own and sign-off's power check
-alone. T16's power, setup and hold are sign-off's `--only slack,power` run
-on that layout, its cells, hold cells, leakage and overflow the flow's and
-the census, its port hold `make port-budget` and its SLVT share
-`scripts/slvt_share.tcl`.
+(census of the ECO layout rebuilt from tag `v1.2`) and the leakage, SLVT
+share and M7 share of release 1.1. R15's are the flow's own and sign-off's
+power check alone. Release 1.3's power, setup, hold, port skew, IR drop,
+latencies and throughput are sign-off's (R16's report; R17 the same build);
+its hold cells the census, its port hold `make port-budget`, its SLVT share
+`scripts/slvt_share.tcl`, its M7 share `make bus-plan`, its leakage and
+overflow the flow's (`figure 8_vt cell_leakage_slow_uw`, `figure 5_grt
+overflow`), all on R16's build. The overflow lies, as in runs R5 and R8,
+over the adjusted capacity only, horizontal in the macro field where the
+way results cross the columns on M6; detailed routing ends with 0
+violations.
 
 ## Earlier releases from their tags
 
@@ -206,37 +226,37 @@ modes, pin listing) are not committed in either release; `make gds views` rebuil
 
 ## Targets and results
 
-Run names are those of [runs/README.rst](runs/README.rst). R10 is the whole
-sign-off run on commit `20be346`, and R11 the release run on `db64cf2`
-with the same build; the commits after `20be346` change no input of the
-layout. R8 is the same layout, on which the bus plan and port budgets were
-read.
+Run names are those of [runs/README.rst](runs/README.rst). This table is
+release 1.3's: R16 is the whole sign-off run with record on commit
+`5d5c719`, R17 the release run on `62c5b9e` with the same build. The
+figures of releases 1.0 to 1.2 are in their sections above and in the
+README of their tags.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty, both modes | 833.33 ps (func), 10 ns (shift), slack >= 0 | 36 of 36 items pass; func worst +12.8 ps at SS (`ptw_resp_valid` into the walk sequencer), +131.3 ps at TT; shift +5.40 ns | R10 |
-| hold at FF, 10 ps uncertainty | slack >= 0 | +0.9 ps at FF (an L1 scan path), +13.5 ps at SS; port registers +7.0 ps or more at FF (`make port-budget`) | R10 |
-| clock tree | port registers within 41.7 ps of the mean; clock-pin slew at TT at most 60 ps | skew 56.5 ps, port skew 38.5 ps at SS (station 1, by its rule), latency 313 ps at SS, slew 42.0 ps at TT; own report: port registers -38.0 ps worst at SS | R10 |
-| slew and capacitance | the kit's limits | worst 297.3 ps of 320 ps, 11.9 fF of 23.0 fF | R10 |
-| L1 hit latency | 2 cycles pin to pin | 2 | R10 (bench) |
-| L1 miss, uncontended L2 hit | at most 7 cycles after the hit response | 5 (t+7) | R10 (bench) |
-| feedthrough | exactly 2 cycles | 2 | R10 (bench) |
-| hit throughput | 3.0 translations per cycle | 3.0 | R10 (bench) |
-| SLVT share | at most 28% of cells | 6.0% synthesized, 19.2% before and 4.0% after threshold recovery | R8, R10 |
-| outline | rectangle 1.2:1, 62% at floorplan; locked die 48,700 to 48,900 um2, aspect 1.19 to 1.21 | die 242.028 x 201.690 um = 48,815 um2 (1.200:1), 62.0% at floorplan | R10 |
-| cells | about 80,000 (estimate); `L1_ENTRIES` 24 to 80 | 67,622 synthesized, 81,553 routed at `L1_ENTRIES` = 80 | R10 |
-| macros | 24 of 256x64, 8 of 128x64 | 32 | R10 |
-| port budgets, reset budgets, exceptions | the specification's | sdc, constrained and exceptions pass; every port register +7.0 ps or more of hold at FF | R10, R8 |
-| static IR drop, 50 um bumps per rail | 3% per rail | 1.70% (VDD) and 2.33% (VSS), worst at the walk-cache macros | R10 |
-| DRC, LVS, routing, antennas | clean | 0 violations of 258 rules, LVS and routing pass (the kit has no antenna rules) | R10 |
-| equivalence | netlist equals RTL | proved for the routed netlist | R10, CI |
-| coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.5% and 99.0%; 29 of 30 and 18 of 20 caught, the rest proved equivalent or listed | R10 |
-| gate simulation | every run passes from random and all-ones starts | 24 of 24 | R10 |
-| scan shift, 16 chains | every chain shifts | 16 chains of 946, 947 and 87 flops pass | R10, `make check-scan` |
-| control outputs after reset, four-state | none unknown | pass, 406 clk and 32 pclk cycles | R10, `make check-reset` |
-| power, workload run | (for IR) | 192.0 mW, of which 153.1 mW in the macros (estimate) and 38.9 mW in the standard cells | R10 |
-| global route | no overflow before detailed routing | 744 tracks over the adjusted capacity, none over the real one: **open** | R8 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed, record written); release: SIGNOFF PASS (29 passed, record compared) | R10, R11 |
+| setup, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty, both modes | 833.33 ps (func), 10 ns (shift), slack >= 0 | 36 of 36 items pass, gating checks of the 389 clock gates among them; func +15.3 ps at SS, +143.4 ps at TT; shift +5.53 ns | R16 |
+| hold at FF, 10 ps uncertainty | slack >= 0 | +3.3 ps at FF, +10.6 ps at SS; port registers +6.9 ps or more at FF (`make port-budget`) | R16 |
+| clock tree | port registers within 41.7 ps of the mean; clock-pin slew at TT at most 60 ps | 16 of 16 items pass: skew 56.6 ps, port skew 30.4 ps, latency 320 ps, slew 46.0 ps; own report: port registers -29.7 ps worst at SS | R16 |
+| slew and capacitance | the kit's limits | 13 of 13 items pass | R16 |
+| L1 hit latency | 2 cycles pin to pin | 2 | R16 (bench) |
+| L1 miss, uncontended L2 hit | at most 7 cycles after the hit response | 5 (t+7) | R16 (bench) |
+| feedthrough | exactly 2 cycles | 2 | R16 (bench) |
+| hit throughput | 3.0 translations per cycle | 3.0 | R16 (bench) |
+| SLVT share | at most 28% of cells | 3.0% of the routed cells | R16 |
+| outline | rectangle 1.2:1, 62% at floorplan; locked die 48,700 to 48,900 um2, aspect 1.19 to 1.21 | die 242.028 x 201.690 um = 48,815 um2 (1.200:1) | R16 |
+| cells | about 80,000 (estimate); `L1_ENTRIES` 24 to 80 | 62,782 synthesized, 76,038 placed and routed at `L1_ENTRIES` = 80 | R16 |
+| macros | 24 of 256x64, 8 of 128x64 | 32 | R16 |
+| port budgets, reset budgets, exceptions | the specification's | sdc, constrained and exceptions pass; every port register +6.9 ps or more of hold at FF | R16 |
+| static IR drop, 50 um bumps per rail | 3% per rail | 2.30% worst (16.1 mV) | R16 |
+| DRC, LVS, routing, antennas | clean | DRC, LVS and routing pass (the kit has no antenna rules) | R16 |
+| equivalence | netlist equals RTL | proved for the synthesized and routed netlists | R16, CI |
+| coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.5% and 99.0%; 96.7% and 90.0% caught, the survivors listed | R16 |
+| gate simulation | every run passes from random and all-ones starts | 24 of 24; the synthesized netlist's latency run from random starts 1 to 60 (`make gatesim-starts`) | R16, T16 |
+| scan shift, 16 chains | every chain shifts | 16 chains pass, 1,108 cycles shifted | R16, `make check-scan` |
+| control outputs after reset, four-state | none unknown | pass, 406 clk and 32 pclk cycles | R16, `make check-reset` |
+| power, workload run | (for IR) | 186.9 mW, of which 153.1 mW in the macros (estimate) and 33.8 mW in the standard cells | R16 |
+| global route | no overflow before detailed routing | 355 tracks over the adjusted capacity, none over the real one: **open** | R16 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed, record written); release: @R17TAB@ | R16, R17 |
 
 The SRAM macros have typical-only timing views and no layout, so every
 figure that touches them (macro paths, macro power and IR drop) is an
@@ -284,11 +304,11 @@ Release 1.3, closed:
 
 Release 1.3, open:
 
-- Global routing ends with 435 tracks over the capacity left by its 25%
-  layer adjustment (T16; `figure 5_grt overflow`), none over the real
-  capacity; 389 of the 431 congested gcells are horizontal edges in the
-  macro field, where the way results cross the columns on M6 (the cause of
-  runs R5 and R8). Detailed routing ends with 0 violations.
+- Global routing ends with 355 tracks over the capacity left by its 25%
+  layer adjustment (R16's build, `figure 5_grt overflow`), none over the
+  real capacity; 301 of the 350 congested gcells are horizontal edges in the
+  middle of the macro field, where the way results cross the columns on M6
+  (the cause of runs R5 and R8). Detailed routing ends with 0 violations.
 - The equivalence of the gated RTL with release 1.2's RTL is not proved:
   the write-data registers keep their value where release 1.2's load a new
   word, so the two differ at the macros' write-data pins by design and a
@@ -401,7 +421,8 @@ Release 1.1, closed:
   early run, its placement, macro, grid, routing and slack checks, and
   equivalence of the routed netlist side by side.
 
-Release 1.1, open:
+Release 1.1, open (as released; release 1.3 meets the standard-cell power
+and hold-cell targets, and the station's port skew is 30.4 ps in R16):
 
 - Standard-cell power of the workload run is 3.9% below release 1.0,
   short of the 10% target (`signoff/pending`, run R8). Clock gating of the
