@@ -63,10 +63,10 @@ power-sources: $(FINAL_DB)
 # are fixed, so that each run repeats exactly.
 CI_OUT := $(BUILD)/signoff
 
-.PHONY: ci-function ci-flow ci-early ci-layout ci-equivalence ci-counter-mutants
+.PHONY: ci-function ci-flow ci-early ci-layout ci-equivalence ci-counter-mutants ci-gatesim-starts
 
 ci:
-	$(MAKE) -j 5 ci-function ci-early ci-layout ci-equivalence ci-counter-mutants
+	$(MAKE) -j 6 ci-function ci-early ci-layout ci-equivalence ci-counter-mutants ci-gatesim-starts
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 6 --out $(CI_OUT)/ci_function
@@ -83,6 +83,9 @@ ci-layout: ci-flow
 ci-equivalence: ci-flow
 	$(MAKE) equivalence
 
+ci-gatesim-starts: ci-flow
+	$(MAKE) gatesim-starts NETLIST=$(PNR_DIR)/6_final.v
+
 # The counter mutants and the gating check follow the function checks, so
 # that they do not share the cores.
 ci-counter-mutants: ci-function
@@ -96,6 +99,8 @@ signoff: gds views
 	$(MAKE) check-floorplan check-clock equivalence check-scan check-reset bus-plan port-budget check-views census
 	tclsh scripts/slvt_share.tcl $(PNR_DIR)/6_final.v
 	$(MAKE) counter-mutants gating-check
+	$(MAKE) gatesim-starts
+	$(MAKE) gatesim-starts NETLIST=$(PNR_DIR)/6_final.v
 
 # BUS PLAN
 # Stations, layers, repeaters and slack of every bus segment on the routed

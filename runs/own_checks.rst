@@ -304,6 +304,23 @@ Checks added or changed in release 1.3, each seen to fail once:
   4 min, most of it the Verilator build). Flops come from the kit's
   Verilator stand-in (``dff.v``): with the kit's table models, Verilator
   5.046 passed a new value through two flops on one edge.
+* ``make gatesim-starts NETLIST=build/pnr/6_final.v``: the routed netlist's
+  flops are scan flops (``SDFHx1`` to ``SDFHx4``), which ``dff.v`` lacks, so
+  they stayed on the table models. Verilator runs such a flop as a test of
+  the clock level with a blocking write, and each L2 macro sampled its write
+  enable, read through an inverter from a scan flop, one cycle ahead of its
+  chip enable: every fill was lost (110 writes in 219 edges of way 0's tag
+  macro from start 1), and every start failed with ``an L2 hit read the
+  page tables`` near cycle 4,650. The scan flops and the other flops that
+  ``dff.v`` lacks now have edge models of their own
+  (``scripts/gatesim_flops.v``), and a netlist that uses any other table
+  flop is refused. On R17's routed netlist: 60 of 60 starts pass (build
+  262 s, runs 42 s), and the synthesized netlist still passes 60 of 60. A
+  copy of the routed netlist with way 0's tag write enable inverted
+  (``_071900_`` from ``INVx1`` to ``BUFx2``) fails starts 1 to 3 (``an L2
+  hit read the page tables`` at cycle 1,856), exit 1; a copy with the
+  ``tag_we`` flop changed to ``DFFASRHQNx1`` is refused before the build
+  (``table flops without an edge model``), exit 1.
 * ``make mutant-proofs`` with the clock-gate model in
   ``scripts/mutant_miter.tcl``: a mutant that drops ``scrub_pending`` from
   ``wdata_load`` and one that drops ``hit_q`` from the data words' gate are

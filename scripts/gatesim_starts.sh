@@ -54,29 +54,42 @@ done
 
 # CELL MODELS
 # The kit has RVT models only. The LVT and SLVT cells have the same function,
-# so each file is copied under the other two suffixes. The simulator applies
-# a table flop's output at once, so the next flop takes the new value at the
-# same edge. The flops therefore come from the kit's dff.v and are removed
-# from the other files. The clock gate stays the kit's latch model.
+# so each file is copied under the other two suffixes. The simulator turns a
+# table flop into a test of the clock level with a blocking write, so a flop
+# or macro that reads its output through a buffer or an inverter takes the
+# new value at the same edge. In the routed netlist the L2 macros saw their
+# scan flops' write enables a cycle early and lost every fill. Every flop
+# therefore comes from the kit's dff.v or from our own edge models, and a
+# netlist with another table flop is refused. The clock gate stays the kit's
+# latch model.
 kit=${FLOW_HOME:-}/platforms/asap7/verilog/stdcell
 [ -f "$kit/dff.v" ] && ls "$kit"/asap7sc7p5t_SEQ_*.v > /dev/null 2>&1 || fail_all "no cell models in $kit"
-flops=$(sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' "$kit/dff.v" | paste -sd '|')
+flops=$(sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' "$kit/dff.v" scripts/gatesim_flops.v | paste -sd '|')
 cells=()
-for file in "$kit"/asap7sc7p5t_*.v "$kit/dff.v"; do
+for file in "$kit"/asap7sc7p5t_*.v "$kit/dff.v" scripts/gatesim_flops.v; do
   name=$(basename "$file" .v)
-  if [ "$name" = dff ]; then
-    cp "$file" "$out/cells/$name.v"
-  else
-    awk -v flops="^($flops)\$" '
-      $1 == "module" { name = $2; sub(/\(.*/, "", name); skip = name ~ flops }
-      !skip { print }
-      $1 == "endmodule" { skip = 0 }' "$file" > "$out/cells/$name.v"
-  fi
+  case "$name" in
+    dff|gatesim_flops)
+      cp "$file" "$out/cells/$name.v" ;;
+    *)
+      awk -v flops="^($flops)\$" '
+        $1 == "module" { name = $2; sub(/\(.*/, "", name); skip = name ~ flops }
+        !skip { print }
+        $1 == "endmodule" { skip = 0 }' "$file" > "$out/cells/$name.v" ;;
+  esac
   sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$out/cells/$name.v" > "$out/cells/${name}_L.v"
   sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' "$out/cells/$name.v" > "$out/cells/${name}_SL.v"
   cells+=(-v "$out/cells/$name.v" -v "$out/cells/${name}_L.v" -v "$out/cells/${name}_SL.v")
 done
 grep -q '^module ICGx1_ASAP7_75t_R\b' "$out"/cells/asap7sc7p5t_SEQ_*.v || fail_all "no clock gate model in $kit"
+
+# Table flops left in the kit's files
+tables=$(awk '$1 == "module" { name = $2; sub(/\(.*/, "", name) }
+  $1 ~ /^altos_dff/ { print name }' "$out"/cells/asap7sc7p5t_SEQ_*.v | sed 's/_ASAP7_75t_[A-Z]*$//' | sort -u | paste -sd '|')
+if [ -n "$tables" ]; then
+  used=$(grep -oE "^ *($tables)_ASAP7_75t_[A-Z]+ " "$netlist" | tr -d ' ' | sort -u | paste -sd ' ')
+  [ -z "$used" ] || fail_all "table flops without an edge model: $used"
+fi
 
 # BUILD
 start=$(date +%s)
