@@ -103,12 +103,13 @@ What each trial showed:
   rose to 3,840, 759 of them on L1 scan links.
 * T16: the scan stitch keeps the flops behind each clock gate in a row on
   the serpentine, so that a chain link meets the skew between two gates'
-  branches only once per gate: hold cells 2,068, and none of the census's eight
-  largest groups on a scan link (all eight at ports), and 73,743 cells. The LEF abstract and pin listing equal
-  release 1.1's. The flow's final setup
-  figure, +6.8 ps on ``agu2_resp_paddr[42]``, is laypnr's reading of the
-  output's reference edge; OpenROAD on the same DEF and SPEF reads +52.9 ps
-  there and +15.2 ps worst (``u_l2_tlb.way[3].data_q[38]``).
+  branches only once per gate: hold cells 2,068, and none of the census's
+  eight largest groups on a scan link (all eight at ports), and 73,743
+  cells. The LEF abstract and pin listing equal release 1.1's. The flow's
+  final setup figure, +6.8 ps on ``agu2_resp_paddr[42]``, is the layout
+  tool's reading of the output's reference edge; OpenROAD on the same DEF
+  and SPEF reads +52.9 ps there and +15.2 ps worst
+  (``u_l2_tlb.way[3].data_q[38]``).
 * Run R16 on T16's inputs failed sign-off's ``electrical`` check on one pin
   (stopped there): ``u_feedthrough.station2_ctrl[6]/D`` read 336.9 ps of
   slew at SS, over the kit's 320 ps. The control bits' runs start at the
@@ -126,11 +127,51 @@ What each trial showed:
   LEF abstract and pin listing equal to release 1.1's. This is the layout of
   the release run R16. Sign-off's ``slack,electrical,power`` run on T18
   passed: setup +15.3 ps at SS, hold +3.3 ps at FF, 33.79 mW. The flow's
-  final setup figures of T17 and T18 (+2.5 and +9.9 ps) are again laypnr's
-  output reference edge.
+  final setup figures of T17 and T18 (+2.5 and +9.9 ps) are again the layout
+  tool's output reference edge.
 
 The thread count is fixed at 8 for the release: T13 repeated at 8 threads
 gave the same cells, hold, setup and leakage.
+
+Release runs R16 and R17
+------------------------
+
+R16 is ``make signoff SIGNOFF_ARGS=--record THREADS=8`` from a clean
+checkout of ``5d5c719`` (T18's inputs) with an empty build folder. Sign-off
+gave SIGNOFF PASS with 28 checks passed and wrote the record, which is
+committed in ``62c5b9e``. The own checks then stopped at the views check:
+its parser of the RTL port list did not read the one-line lint waiver on
+``scan_in`` ("unparsed line 104"). With the parser fixed in ``2780aa0`` the
+views check passed 32 of 32 items on R16's build, followed by the census,
+the SLVT share, the counter mutants and the gating check.
+
+R17 is ``make signoff THREADS=8`` from a clean checkout of ``b8d06d1`` with
+an empty build folder, then ``signoff run signoff/axbridge_tlb.toml
+--release -j 8`` on the same build. The flow rebuilt R16's layout exactly
+(the same cells, overflow, leakage and sign-off figures). Sign-off gave
+SIGNOFF PASS with 29 checks passed, the record check among them (23 of 23
+figures within the recorded ones), and every own check passed, the views
+check 32 of 32. The release run gave SIGNOFF PASS with 29 checks passed and
+nothing open (36 min). The whole ``make signoff`` took 52 min, of which 37
+min in sign-off.
+
+=================================  ==========  ==========
+figure                             R16         R17
+=================================  ==========  ==========
+setup slack at SS, func            +15.3 ps    +15.3 ps
+hold slack at FF, func             +3.3 ps     +3.3 ps
+standard-cell power (workload)     33.79 mW    33.79 mW
+routed cells (sign-off)            76,038      76,038
+hold cells (census)                2,348       2,348
+port registers, hold at FF         +6.9 ps     +6.9 ps
+global-route overflow              355         355
+cell leakage at SS (flow)          660.2 uW    660.2 uW
+=================================  ==========  ==========
+
+R17's own clock report read a worst clock-pin slew of 46.8 ps at TT
+(``u_l2_tlb.way[5].hit_q``), port registers within -29.7 ps of the mean at
+SS, and clock skew of 39.6, 57.9 and 31.9 ps at TT, SS and FF.
+
 
 Global-route overflow
 ---------------------
@@ -151,7 +192,7 @@ Threshold give-back of the ECO library
 --------------------------------------
 
 ``eco_give_back`` (``eco/eco_procs.tcl``) now takes only paths through the
-ECO's cells or through nets that they drive or load. Run in laypnr on T13's
+ECO's cells or through nets that they drive or load. Run in the layout tool on T13's
 routed database with the three first cells of the worst path standing in
 for an ECO's cells and a 40 ps margin, it moved 24 cells on two paths
 through those cells' nets; with no ECO cells it moved none.

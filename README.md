@@ -52,9 +52,14 @@ the record written ([excerpt](runs/r16_r17_signoff_excerpt.txt)). Its own
 checks then stopped at the views check, whose RTL port parser did not read
 the new lint waiver on `scan_in`; with the parser fixed (`2780aa0`) every
 own check passed on R16's build (views 32 of 32). The record is committed in
-`62c5b9e`, and the release run R17, `signoff run --release` on that commit
-with R16's build, gave @R17@. The commits after `5d5c719` change no input of
-the layout or of sign-off.
+`62c5b9e`. Run R17 is `make signoff` from a clean checkout of `b8d06d1`
+with an empty build folder, then `signoff run --release` on the same
+build: the flow rebuilt R16's layout exactly, the whole run gave SIGNOFF
+PASS with 29 checks passed (the record check among them) and every own
+check passed, and the release run gave SIGNOFF PASS with 29 checks passed
+and nothing open. The commits after `5d5c719` change no input of the
+layout or of sign-off; those after `b8d06d1` change the documents and the
+random-start gate simulation, an own check.
 
 | figure | release 1.2 (R13, R14) | step 0: release 1.3 RTL, release 1.1 flow (R15) | release 1.3 (R16, R17) | target |
 |---|---|---|---|---|
@@ -78,7 +83,7 @@ Release 1.2's figures are sign-off's of R13 and R14 but the hold cells
 (census of the ECO layout rebuilt from tag `v1.2`) and the leakage, SLVT
 share and M7 share of release 1.1. R15's are the flow's own and sign-off's
 power check alone. Release 1.3's power, setup, hold, port skew, IR drop,
-latencies and throughput are sign-off's (R16's report; R17 the same build);
+latencies and throughput are sign-off's (R16's report; R17's equal);
 its hold cells the census, its port hold `make port-budget`, its SLVT share
 `scripts/slvt_share.tcl`, its M7 share `make bus-plan`, its leakage and
 overflow the flow's (`figure 8_vt cell_leakage_slow_uw`, `figure 5_grt
@@ -251,12 +256,12 @@ README of their tags.
 | DRC, LVS, routing, antennas | clean | DRC, LVS and routing pass (the kit has no antenna rules) | R16 |
 | equivalence | netlist equals RTL | proved for the synthesized and routed netlists | R16, CI |
 | coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.5% and 99.0%; 96.7% and 90.0% caught, the survivors listed | R16 |
-| gate simulation | every run passes from random and all-ones starts | 24 of 24; the synthesized netlist's latency run from random starts 1 to 60 (`make gatesim-starts`) | R16, T16 |
+| gate simulation | every run passes from random and all-ones starts | 24 of 24; the latency run from random starts 1 to 60 on the synthesized and routed netlists, 60 of 60 each (`make gatesim-starts`) | R16, R17 |
 | scan shift, 16 chains | every chain shifts | 16 chains pass, 1,108 cycles shifted | R16, `make check-scan` |
 | control outputs after reset, four-state | none unknown | pass, 406 clk and 32 pclk cycles | R16, `make check-reset` |
 | power, workload run | (for IR) | 186.9 mW, of which 153.1 mW in the macros (estimate) and 33.8 mW in the standard cells | R16 |
 | global route | no overflow before detailed routing | 355 tracks over the adjusted capacity, none over the real one: **open** | R16 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed, record written); release: @R17TAB@ | R16, R17 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed, record written); release run SIGNOFF PASS (29 passed, nothing open) | R16, R17 |
 
 The SRAM macros have typical-only timing views and no layout, so every
 figure that touches them (macro paths, macro power and IR drop) is an
@@ -291,8 +296,9 @@ Release 1.3, closed:
   gated registers bound to the RTL beside the twelve bench runs; 44 errors
   with `scrub_pending` dropped from `wdata_load`, which the locked bench
   passes), `make gatesim-starts` (the latency run on a netlist from random
-  starts 1 to 60: 60 of 60 on the synthesized netlist of release 1.3;
-  release 1.1's bench fails 2 of 60 on release 1.1's synthesized netlist),
+  starts 1 to 60: 60 of 60 on the synthesized and the routed netlists of
+  release 1.3; release 1.1's bench fails 2 of 60 on release 1.1's
+  synthesized netlist),
   `make counter-mutants` on the RTL (15 of 15), the mutant proofs' miter
   with a model of the clock gate (five of five claims), and the clock
   report timed through a SPEF (design review CG-2).
@@ -301,6 +307,21 @@ Release 1.3, closed:
   ECO's 218 cells (both in the README's release 1.2 section).
 - `make lint` passes: `scan_in` carries a lint waiver, and the cell model's
   warnings no longer stop it (it had stopped on them before).
+- `make gatesim-starts` on the routed netlist: it failed every start
+  (`an L2 hit read the page tables`) because the routed netlist's scan
+  flops ran on the kit's table models, which Verilator evaluates as a level
+  test with a blocking write, so each L2 macro saw its write enable a cycle
+  ahead of its chip enable and lost every fill. The check now gives every
+  flop an edge model (`scripts/gatesim_flops.v`) and refuses a netlist with
+  any other table flop; R17's routed netlist passes 60 of 60 starts. The
+  routed netlist was not at fault. It runs in CI and in `make signoff` on
+  both netlists ([runs/own_checks.rst](runs/own_checks.rst)).
+- Clock-pin slew at TT: 46.0 ps worst in sign-off's clock check (R16) and
+  46.8 ps in the project's clock report, which reads every register and
+  clock-gate clock pin through the SPEF (R17), against the 60 ps limit. The
+  57.1 ps that trial T16's report read on an L2 gate's clock input, listed
+  as open before R16, is not seen on the release layout; its cause on
+  T16's layout was not traced.
 
 Release 1.3, open:
 
@@ -319,18 +340,12 @@ Release 1.3, open:
   CG-3, CG-4); only `make gating-check` does. The counter's tests have no
   mutant of the `RET_EN` rule or of the APB-only reset, and the `resets` run
   reads no 0x28 after a core reset.
-- The clock-pin slew of one L2 gate's clock input reads 57.1 ps at TT in
-  the project's clock report, against the 60 ps limit.
-- `make gatesim-starts` passes 60 of 60 starts on the synthesized netlist
-  (T16) but fails all 60 on the routed netlist of T16 (`an L2 hit read the
-  page tables` near cycle 4,650), where sign-off's gate simulation passes
-  the same routed netlist from its own starts (24 of 24 in R16). The cause
-  was not found; the script's flop models were only checked on synthesized
-  netlists, which hold no clock-tree buffers. It is not part of CI or `make
-  signoff`.
-- The flow's final report reads setup on output ports against laypnr's own
-  reference edge (+2.5 to +9.9 ps in T16 to T18, where OpenROAD and
-  sign-off read +14.5 ps or more); sign-off's figure is the one judged.
+- The flow's final report reads setup on output ports against the layout
+  tool's own reference edge (+2.5 to +9.9 ps in T16 to T18, where OpenROAD
+  and sign-off read +14.5 ps or more); sign-off's figure is the one judged.
+- `make gatesim-starts` refuses a netlist with a table flop that has no
+  edge model, but not one with a latch of the kit (`DHL`, `DLL`), which
+  stays on its table model; the release netlists have none.
 
 Release 1.2, closed:
 
