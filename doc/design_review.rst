@@ -240,8 +240,10 @@ gating of release 1.3*). Status "passed" names the run that covers it.
        ``lookup_hit``. No fault (reasoned; the power-up cases of two-state
        hardware are not simulated).
      - none
-     - --
-     - ``make check-reset``, ``+test=resets`` with the checker
+     - A checker bound to every clock gate in the four-state reset check
+       judges each enable from the third cycle after reset.
+     - ``make check-reset`` (116 gates, none unknown), ``+test=resets``
+       with the gating checker
      - passed
    * - CG-6
      - A gated register read in the cycle its enable rises: each arbiter

@@ -327,6 +327,14 @@ Checks added or changed in release 1.3, each seen to fail once:
   both reported as different (frame 5); before the model the miter stopped
   at the first clock gate. The five listed claims hold (1 min 26 s).
 * ``make counter-mutants`` on the RTL: 15 of 15 caught in 9 s.
+* ``make check-reset`` with the clock-gate enable checker
+  (``tests/checkers/gate_enable_checker.sv``, bound to ``clock_gate``): on
+  the RTL, 116 gates judged for 413 cycles each, none unknown. A copy of
+  ``l2_tlb.sv`` whose ``scrub_pending`` is cleared only by ``sweep_start``
+  leaves ``wdata_load`` unknown from cycle 266 (24 gates), and one whose
+  ``hit_q`` holds its value while no read is in progress leaves the 12
+  ``data_q`` gates unknown from cycle 10; both exit 1, while the locked
+  reset bench passes both ("RESET X PASS").
 * ``make lint``: with the waiver on ``scan_in`` removed, exit 2 on
   ``UNUSEDSIGNAL``; with it, exit 0.
 * ``make check-clock`` timed through a SPEF: on the T13 layout, timed

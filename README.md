@@ -258,7 +258,7 @@ README of their tags.
 | coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.5% and 99.0%; 96.7% and 90.0% caught, the survivors listed | R16 |
 | gate simulation | every run passes from random and all-ones starts | 24 of 24; the latency run from random starts 1 to 60 on the synthesized and routed netlists, 60 of 60 each (`make gatesim-starts`) | R16, R17 |
 | scan shift, 16 chains | every chain shifts | 16 chains pass, 1,108 cycles shifted | R16, `make check-scan` |
-| control outputs after reset, four-state | none unknown | pass, 406 clk and 32 pclk cycles | R16, `make check-reset` |
+| control outputs and clock-gate enables after reset, four-state | none unknown | pass, 406 clk and 32 pclk cycles; 116 gate enables | R16 (outputs), R18 (enables), `make check-reset` |
 | power, workload run | (for IR) | 186.9 mW, of which 153.1 mW in the macros (estimate) and 33.8 mW in the standard cells | R16 |
 | global route | no overflow before detailed routing | 355 tracks over the adjusted capacity, none over the real one: **open** | R16 |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed, record written); release run SIGNOFF PASS (29 passed, nothing open) | R16, R17 |
@@ -316,6 +316,11 @@ Release 1.3, closed:
   any other table flop; R17's routed netlist passes 60 of 60 starts. The
   routed netlist was not at fault. It runs in CI and in `make signoff` on
   both netlists ([runs/own_checks.rst](runs/own_checks.rst)).
+- The four-state reset check judges every clock gate's enable and test
+  enable from the third cycle after reset as well as the control outputs:
+  116 gates, none unknown. Two RTL copies that leave `wdata_load` or the
+  data words' gate enable unknown after reset fail it, while the locked
+  reset bench alone passes both ([runs/own_checks.rst](runs/own_checks.rst)).
 - Clock-pin slew at TT: 46.0 ps worst in sign-off's clock check (R16) and
   46.8 ps in the project's clock report, which reads every register and
   clock-gate clock pin through the SPEF (R17), against the 60 ps limit. The
