@@ -22,6 +22,7 @@ cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
     done
     echo "$file"
   done
+  echo tests/checkers/gate_enable_checker.sv
   echo "-v $cells"
   echo macros/fakeram_256x64.sv
   echo macros/fakeram7_128x64.sv
@@ -34,8 +35,20 @@ if poppy sim -f "$out/files.f" --top reset_x_tb --timescale 1ns/1ps --threads 1 
 else
   code=$?
 fi
-grep -E "ERROR|RESET X" "$out/reset_x.log" | head -20
+grep -E "^ERROR" "$out/reset_x.log" | head -10
+grep -E "RESET X" "$out/reset_x.log" || true
+
+# CLOCK GATE ENABLES
+# Every clock gate of the RTL carries a bound checker, which prints one
+# summary line. No line at all means that the checker was not bound.
+gates=$(grep -c "^gate_enable_checker: " "$out/reset_x.log" || true)
+gate_errors=$(grep "^gate_enable_checker: " "$out/reset_x.log" | awk '$2 != 0 || $6 == 0' | wc -l)
+echo "gate enables: $gates gates checked, $gate_errors with an unknown enable after reset acted or never judged"
 if [ "$code" -ne 0 ] || ! grep -q "^RESET X PASS" "$out/reset_x.log"; then
   echo "reset check failed (exit $code), log in $out/reset_x.log"
+  exit 1
+fi
+if [ "$gates" -eq 0 ] || [ "$gate_errors" -ne 0 ]; then
+  echo "reset check failed at the clock gate enables, log in $out/reset_x.log"
   exit 1
 fi
