@@ -321,6 +321,12 @@ Checks added or changed in release 1.3, each seen to fail once:
   hit read the page tables`` at cycle 1,856), exit 1; a copy with the
   ``tag_we`` flop changed to ``DFFASRHQNx1`` is refused before the build
   (``table flops without an edge model``), exit 1.
+* ``scripts/gatesim_starts.sh`` also refuses a netlist with a latch of the
+  kit other than the clock gate (``DHL``, ``DLL``), which would run on the
+  kit's table model: a copy of R19's synthesized netlist with one
+  ``DHLx1_ASAP7_75t_SL`` added is refused before the build (``latches other
+  than the clock gate: DHLx1_ASAP7_75t_SL``, 0 of 60), exit 1. The release
+  netlists hold no such latch.
 * ``make mutant-proofs`` with the clock-gate model in
   ``scripts/mutant_miter.tcl``: a mutant that drops ``scrub_pending`` from
   ``wdata_load`` and one that drops ``hit_q`` from the data words' gate are

@@ -61,7 +61,7 @@ done
 # scan flops' write enables a cycle early and lost every fill. Every flop
 # therefore comes from the kit's dff.v or from our own edge models, and a
 # netlist with another table flop is refused. The clock gate stays the kit's
-# latch model.
+# latch model; a netlist with any other latch of the kit is refused.
 kit=${FLOW_HOME:-}/platforms/asap7/verilog/stdcell
 [ -f "$kit/dff.v" ] && ls "$kit"/asap7sc7p5t_SEQ_*.v > /dev/null 2>&1 || fail_all "no cell models in $kit"
 flops=$(sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' "$kit/dff.v" scripts/gatesim_flops.v | paste -sd '|')
@@ -90,6 +90,15 @@ if [ -n "$tables" ]; then
   used=$(grep -oE "^ *($tables)_ASAP7_75t_[A-Z]+ " "$netlist" | tr -d ' ' | sort -u | paste -sd ' ')
   [ -z "$used" ] || fail_all "table flops without an edge model: $used"
 fi
+
+# Latches of the kit other than the clock gate (DHL, DLL) have no model of
+# our own and would run on the kit's table, so a netlist with one is refused.
+latches=$(awk '$1 == "module" { name = $2; sub(/\(.*/, "", name) }
+  $1 ~ /^altos_latch/ { print name }' "$out"/cells/asap7sc7p5t_SEQ_*.v | sed 's/_ASAP7_75t_[A-Z]*$//' \
+  | grep -v '^ICG' | sort -u | paste -sd '|')
+[ -n "$latches" ] || fail_all "no latch found in the kit's models in $kit"
+used=$(grep -oE "^ *($latches)_ASAP7_75t_[A-Z]+ " "$netlist" | tr -d ' ' | sort -u | paste -sd ' ')
+[ -z "$used" ] || fail_all "latches other than the clock gate: $used"
 
 # BUILD
 start=$(date +%s)

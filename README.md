@@ -316,6 +316,10 @@ Release 1.3, closed:
   any other table flop; R17's routed netlist passes 60 of 60 starts. The
   routed netlist was not at fault. It runs in CI and in `make signoff` on
   both netlists ([runs/own_checks.rst](runs/own_checks.rst)).
+- `make gatesim-starts` also refuses a netlist with a latch of the kit
+  other than the clock gate (`DHL`, `DLL`), which would run on the kit's
+  table model; it was listed as open before. The release netlists hold no
+  such latch ([runs/own_checks.rst](runs/own_checks.rst)).
 - The four-state reset check judges every clock gate's enable and test
   enable from the third cycle after reset as well as the control outputs:
   116 gates, none unknown. Two RTL copies that leave `wdata_load` or the
@@ -348,9 +352,6 @@ Release 1.3, open:
 - The flow's final report reads setup on output ports against the layout
   tool's own reference edge (+2.5 to +9.9 ps in T16 to T18, where OpenROAD
   and sign-off read +14.5 ps or more); sign-off's figure is the one judged.
-- `make gatesim-starts` refuses a netlist with a table flop that has no
-  edge model, but not one with a latch of the kit (`DHL`, `DLL`), which
-  stays on its table model; the release netlists have none.
 
 Release 1.2, closed:
 
@@ -491,7 +492,7 @@ The test command, which CI runs, is
 | `make cts route eco vt finish` | clock tree, routing, ECO, threshold recovery and the final database |
 | `make gds views` | GDS and hand-off views in `build/views/` |
 | `make bench` | the twelve bench runs on the RTL in the simulator |
-| `make check-floorplan check-clock check-scan check-reset` | the project's own floorplan, clock, scan and reset checks |
+| `make check-floorplan check-clock check-scan check-reset` | the project's own floorplan, clock, scan and reset checks (the reset check also judges every clock gate's enable) |
 | `make bus-plan bus-plan-doc port-budget check-views` | bus plan tables, port budgets and the hand-off views' check |
 | `make census` | hold and rebuffer cells of the routed block by what they serve |
 | `make ir-map` | OpenROAD's drop map of the placed database |
@@ -502,7 +503,7 @@ The test command, which CI runs, is
 | `make model` | the protocol models (not in CI) |
 | `make gating-check` | the twelve bench runs with the checker of the L2 gated registers bound in (CI, `make signoff`) |
 | `make counter-mutants` | 15 hand-made mutants of `RET_MISMATCH_COUNT`, each run on the bench (CI, `make signoff`) |
-| `make gatesim-starts` | the bench's latency run on a netlist (`NETLIST=`, the synthesized one by default) from random starts 1 to 60 |
+| `make gatesim-starts` | the bench's latency run on a netlist (`NETLIST=`, the synthesized one by default) from random starts 1 to 60 (routed netlist in CI, both in `make signoff`) |
 
 `build/` may be a link to a cache folder. Every stage is redone when the
 content of its inputs changes.
