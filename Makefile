@@ -181,9 +181,10 @@ gatesim-starts: $(or $(NETLIST),$(SYNTH_DIR)/$(TOP).v)
 	scripts/gatesim_starts.sh $< $(BUILD)/gatesim_starts/$(notdir $(basename $<)) 1 60 latency
 
 # L2 GATING CHECK
-# The twelve bench runs with a checker bound to the L2 TLB, which compares
-# the clock-gated word registers with ungated copies at every macro write and
-# holds the captured data words at zero without a hit.
+# The twelve bench runs with two checkers bound to the L2 TLB. The first
+# compares the clock-gated word registers with ungated copies at every macro
+# write and holds the captured data words at zero without a hit; the second
+# checks that a one-page invalidation writes exactly the matching ways.
 .PHONY: gating-check
 
 gating-check:

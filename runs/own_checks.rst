@@ -327,6 +327,16 @@ Checks added or changed in release 1.3, each seen to fail once:
   ``DHLx1_ASAP7_75t_SL`` added is refused before the build (``latches other
   than the clock gate: DHLx1_ASAP7_75t_SL``, 0 of 60), exit 1. The release
   netlists hold no such latch.
+* ``make gating-check`` with ``tests/checkers/l2_page_inv_checker.sv``
+  bound to ``l2_tlb`` beside the gating checker: a run is clean only with
+  both checkers' summaries and no error. On the RTL: 12 of 12 clean, 13 s;
+  dr3 holds 189 one-page invalidations and 1,929 valid ways that do not
+  match, 160 of them in way 0. Sign-off's mutant 33 of R19's whole run
+  (``l2_tlb.sv:472``, way 0's ``page_hit_q`` stuck at 1), written into a
+  copy of the RTL: 6 of 12 clean (209 checker errors, such as ``page write
+  of set e0 for vpn 0400407e0: way 0 written 1, matches 0``), exit 1, while
+  the bench passes all twelve runs. With the new checker's ``bind``
+  removed: 0 of 12 (no checker summary), exit 1.
 * ``make mutant-proofs`` with the clock-gate model in
   ``scripts/mutant_miter.tcl``: a mutant that drops ``scrub_pending`` from
   ``wdata_load`` and one that drops ``hit_q`` from the data words' gate are

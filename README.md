@@ -255,7 +255,7 @@ README of their tags.
 | static IR drop, 50 um bumps per rail | 3% per rail | 2.30% worst (16.1 mV) | R16 |
 | DRC, LVS, routing, antennas | clean | DRC, LVS and routing pass (the kit has no antenna rules) | R16 |
 | equivalence | netlist equals RTL | proved for the synthesized and routed netlists | R16, CI |
-| coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.5% and 99.0%; 96.7% and 90.0% caught, the survivors listed | R16 |
+| coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.5% and 99.0%; 96.7% and 90.0% caught; release 1.3's survivors in [tb/README.rst](tb/README.rst), section "Release 1.3's draws" | R16, R19 |
 | gate simulation | every run passes from random and all-ones starts | 24 of 24; the latency run from random starts 1 to 60 on the synthesized and routed netlists, 60 of 60 each (`make gatesim-starts`) | R16, R17 |
 | scan shift, 16 chains | every chain shifts | 16 chains pass, 1,108 cycles shifted | R16, `make check-scan` |
 | control outputs and clock-gate enables after reset, four-state | none unknown | pass, 406 clk and 32 pclk cycles; 116 gate enables | R16 (outputs), R18 (enables), `make check-reset` |
@@ -320,6 +320,16 @@ Release 1.3, closed:
   other than the clock gate (`DHL`, `DLL`), which would run on the kit's
   table model; it was listed as open before. The release netlists hold no
   such latch ([runs/own_checks.rst](runs/own_checks.rst)).
+- Mutant 33 of release 1.3's default draw (`l2_tlb.sv:472`, way 0's
+  `page_hit_q` stuck at 1, so that every one-page invalidation also clears
+  way 0 of its set) survived the locked bench in R19's whole run, and the
+  documents had not listed it. `make gating-check` now binds a checker of
+  the one-page invalidation beside the gating checker: it keeps its own
+  copy of the tag macros from their pins and fails when the ways written
+  differ from the ways whose tag matches the page. Clean on the RTL; six of
+  the twelve runs fail with the mutant, which the bench passes. Release
+  1.3's survivors are listed in [tb/README.rst](tb/README.rst)
+  ([runs/own_checks.rst](runs/own_checks.rst)).
 - The four-state reset check judges every clock gate's enable and test
   enable from the third cycle after reset as well as the control outputs:
   116 gates, none unknown. Two RTL copies that leave `wdata_load` or the
@@ -346,7 +356,8 @@ Release 1.3, open:
   behaviours in simulation on the twelve bench runs.
 - The locked bench does not see a dropped `scrub_pending` term of the write
   enable, nor a dropped `hit_q` term of the data words' gate (design review
-  CG-3, CG-4); only `make gating-check` does. The counter's tests have no
+  CG-3, CG-4), nor mutant 33 of the default draw (way 0 cleared by every
+  one-page invalidation); only `make gating-check` does. The counter's tests have no
   mutant of the `RET_EN` rule or of the APB-only reset, and the `resets` run
   reads no 0x28 after a core reset.
 - The flow's final report reads setup on output ports against the layout
@@ -501,7 +512,7 @@ The test command, which CI runs, is
 | `make power-sources` | sign-off feed points at the bump grid, after a layout change |
 | `make signoff` | everything from a clean checkout, the whole sign-off run and the own checks (`SIGNOFF_ARGS=--record` records `runs/signoff.csv`) |
 | `make model` | the protocol models (not in CI) |
-| `make gating-check` | the twelve bench runs with the checker of the L2 gated registers bound in (CI, `make signoff`) |
+| `make gating-check` | the twelve bench runs with the checkers of the L2 gated registers and of the one-page invalidation bound in (CI, `make signoff`) |
 | `make counter-mutants` | 15 hand-made mutants of `RET_MISMATCH_COUNT`, each run on the bench (CI, `make signoff`) |
 | `make gatesim-starts` | the bench's latency run on a netlist (`NETLIST=`, the synthesized one by default) from random starts 1 to 60 (routed netlist in CI, both in `make signoff`) |
 
