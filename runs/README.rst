@@ -15,8 +15,8 @@ are in the records of R8, the layout of release 1.1. The ECO trials E1 to
 E7 ran on the rebuilt R10 layout; the E1-E6 row gives the worst of them, and
 each trial's figures are in its record. The clock-gating trials T9a to T16
 of release 1.3 ran from synthesis, in scratch checkouts or in the main
-one; the T9-16 row gives the worst of them. The slack and hold of R16 and
-R17 are sign-off's.
+one; the T9-16 row gives the worst of them. The slack and hold of R16 to
+R19 are sign-off's.
 
 =====  ==========  ================  =========  =========  ==========  ========  =====  ==========  ===========================
 run    commit      stage reached     WNS (ps)   TNS (ps)   hold (ps)   overflow  DRC    area (um2)  record
@@ -52,4 +52,6 @@ R15    d2423ff     final, power      +13.1      0          +5.0 (FF)   229      
 T9-16  (working)   final, power      -3.3       -4.1       +3.3 (FF)   251-435   0      --          `r16_clock_gating.rst`
 R16    5d5c719     sign-off (whole)  +15.3      0          +3.3 (FF)   355       0      12,142      `r16_clock_gating.rst`
 R17    b8d06d1     release (whole)   +15.3      0          +3.3 (FF)   355       0      12,142      `r16_clock_gating.rst`
+R18    5836e00     release           +15.3      0          +3.3 (FF)   355       0      12,142      `r18_release_excerpt.txt`
+R19    5836e00     release (whole)   +15.3      0          +3.3 (FF)   355       0      12,142      `r19_signoff_excerpt.txt`
 =====  ==========  ================  =========  =========  ==========  ========  =====  ==========  ===========================

@@ -133,8 +133,8 @@ What each trial showed:
 The thread count is fixed at 8 for the release: T13 repeated at 8 threads
 gave the same cells, hold, setup and leakage.
 
-Release runs R16 and R17
-------------------------
+Release runs R16 to R19
+-----------------------
 
 R16 is ``make signoff SIGNOFF_ARGS=--record THREADS=8`` from a clean
 checkout of ``5d5c719`` (T18's inputs) with an empty build folder. Sign-off
@@ -155,22 +155,53 @@ check 32 of 32. The release run gave SIGNOFF PASS with 29 checks passed and
 nothing open (36 min). The whole ``make signoff`` took 52 min, of which 37
 min in sign-off.
 
-=================================  ==========  ==========
-figure                             R16         R17
-=================================  ==========  ==========
-setup slack at SS, func            +15.3 ps    +15.3 ps
-hold slack at FF, func             +3.3 ps     +3.3 ps
-standard-cell power (workload)     33.79 mW    33.79 mW
-routed cells (sign-off)            76,038      76,038
-hold cells (census)                2,348       2,348
-port registers, hold at FF         +6.9 ps     +6.9 ps
-global-route overflow              355         355
-cell leakage at SS (flow)          660.2 uW    660.2 uW
-=================================  ==========  ==========
+=================================  ==========  ==========  ==========
+figure                             R16         R17         R19
+=================================  ==========  ==========  ==========
+setup slack at SS, func            +15.3 ps    +15.3 ps    +15.3 ps
+hold slack at FF, func             +3.3 ps     +3.3 ps     +3.3 ps
+standard-cell power (workload)     33.79 mW    33.79 mW    33.79 mW
+routed cells (sign-off)            76,038      76,038      76,038
+hold cells (census)                2,348       2,348       2,348
+port registers, hold at FF         +6.9 ps     +6.9 ps     +6.9 ps
+global-route overflow              355         355         355
+cell leakage at SS (flow)          660.2 uW    660.2 uW    660.2 uW
+=================================  ==========  ==========  ==========
 
 R17's own clock report read a worst clock-pin slew of 46.8 ps at TT
 (``u_l2_tlb.way[5].hit_q``), port registers within -29.7 ps of the mean at
 SS, and clock skew of 39.6, 57.9 and 31.9 ps at TT, SS and FF.
+
+R18 is ``make signoff THREADS=8`` from a clean checkout of ``5836e00`` (the
+random-start gate simulation of the routed netlist and the gate-enable
+checker added to the own checks; no input of the layout or of sign-off
+changed) with an empty build folder, then ``signoff run
+signoff/axbridge_tlb.toml --release -j 8`` on the same build. A CI run
+shared the machine, and the kernel's out-of-memory killer stopped sign-off's
+process during the whole run, so ``make signoff`` ended with exit 2 before
+its own checks. The release run on the same, complete build gave SIGNOFF
+PASS with 29 checks passed and nothing open, with figures equal to R17's
+([excerpt](r18_release_excerpt.txt)). R18 therefore stands for the release
+run only; R19 repeats the whole run with nothing beside it.
+
+R19 is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` from a clean
+checkout of ``5836e00`` with an empty build folder and no other run on the
+machine, then ``signoff run signoff/axbridge_tlb.toml --release -j 8`` on
+the same build ([excerpt](r19_signoff_excerpt.txt)). Sign-off gave SIGNOFF
+PASS with 28 checks passed (the record check is not applicable where the
+record is written) in 33 min, and the record it wrote equals the committed
+one (``git status`` clean). Every own check passed: floorplan, clock (worst
+clock-pin slew 46.8 ps at TT, port registers within -29.7 ps of the mean at
+SS), the netlists' equivalence with the RTL, scan (16 chains, 1,108 cycles shifted), reset (406 clk and 32 pclk
+cycles, 116 gate enables, none unknown), bus plan, port budgets, views (32
+of 32), census (2,348 hold cells), SLVT share (3.0%), counter mutants (15
+of 15), gating check (12 of 12), and the random-start gate simulation, 60
+of 60 on the synthesized and on the routed netlist. ``make signoff`` took
+54 min. The release run gave SIGNOFF PASS with 29 checks passed, the
+record check 23 of 23, and nothing open (38 min), with the same figures.
+Its mutant draw set aside fewer mutants than the whole run's, so its
+survivors differ; both lists are in the bench README, section "Release
+1.3's draws".
 
 
 Global-route overflow

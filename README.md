@@ -9,15 +9,16 @@ a return-address check, a two-station feedthrough of the 300-bit L2 cache
 bus, and an APB slave on its own clock. It is one flat ASAP7 block at
 1.2 GHz (833.33 ps), routed to GDS.
 
-**Status: release 1.3 is signed off (runs R16 and R17) and tagged `v1.3`.**
+**Status: release 1.3 is signed off (runs R16 to R19) and tagged `v1.3` on
+`5836e00`, the commit of run R19.**
 Release 1.3 is a new RTL
 revision: it takes in the release 1.2 ECO (`RET_MISMATCH_COUNT` at 0x28)
 and the bench fix of run R12, and clock-gates the L2 ways' word registers in
 the RTL and the register enables of eight bits or more in synthesis, so that
 the standard-cell power of the workload run and the routed hold cells meet
 the two targets that release 1.1 left open. What stays open is listed under
-"Status" below. Tags are not carried by every checkout: `git tag v1.2
-99fe1f9`, `git tag v1.1 a5d4379` and `git tag v1.0 fa3b4d1` set them again.
+"Status" below. Tags are not carried by every checkout: `git tag v1.3
+5836e00`, `git tag v1.2 99fe1f9`, `git tag v1.1 a5d4379` and `git tag v1.0 fa3b4d1` set them again.
 
 ![Routed block, floorplan view](doc/images/layout.png)
 
@@ -57,11 +58,25 @@ with an empty build folder, then `signoff run --release` on the same
 build: the flow rebuilt R16's layout exactly, the whole run gave SIGNOFF
 PASS with 29 checks passed (the record check among them) and every own
 check passed, and the release run gave SIGNOFF PASS with 29 checks passed
-and nothing open. The commits after `5d5c719` change no input of the
+and nothing open. Run R18 on `5836e00` gave SIGNOFF PASS in its release
+run (29 passed, nothing open) on a complete build, but its whole run's
+sign-off step was stopped by the out-of-memory killer while a CI run shared
+the machine, so its own checks did not run. Run R19 is `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of `5836e00` with an empty
+build folder and nothing else on the machine, then `signoff run --release`
+on the same build: SIGNOFF PASS with 28 checks passed and the record
+written equal to the committed one, every own check passing (the reset
+check with its 116 gate enables, the random-start gate simulation 60 of 60
+on both netlists), and the release run SIGNOFF PASS with 29 checks passed
+and nothing open ([excerpt](runs/r19_signoff_excerpt.txt)). Its figures
+equal R16's and R17's. The commits after `5d5c719` change no input of the
 layout or of sign-off; those after `b8d06d1` change the documents and the
-random-start gate simulation, an own check.
+own checks, and `v1.3` stands on `5836e00`, the commit of R19. The
+commits after `5836e00` add two own checks that R19 did not run (the
+random-start gate simulation's refusal of kit latches and the checker of the
+one-page invalidation in `make gating-check`); CI runs both.
 
-| figure | release 1.2 (R13, R14) | step 0: release 1.3 RTL, release 1.1 flow (R15) | release 1.3 (R16, R17) | target |
+| figure | release 1.2 (R13, R14) | step 0: release 1.3 RTL, release 1.1 flow (R15) | release 1.3 (R16, R17, R19) | target |
 |---|---|---|---|---|
 | standard-cell power, workload run (clock, registers, logic) | 38.98 mW (6.11, 14.40, 18.47) | 38.59 mW (6.30, 14.33, 17.95) | 33.79 mW (6.49, 8.87, 18.43), -16.6% against release 1.0 | at most 36.45 mW |
 | hold cells (`make census`) | 3,169 | 2,681 | 2,348 | at most 3,000 |
@@ -83,7 +98,7 @@ Release 1.2's figures are sign-off's of R13 and R14 but the hold cells
 (census of the ECO layout rebuilt from tag `v1.2`) and the leakage, SLVT
 share and M7 share of release 1.1. R15's are the flow's own and sign-off's
 power check alone. Release 1.3's power, setup, hold, port skew, IR drop,
-latencies and throughput are sign-off's (R16's report; R17's equal);
+latencies and throughput are sign-off's (R16's report; R17's and R19's equal);
 its hold cells the census, its port hold `make port-budget`, its SLVT share
 `scripts/slvt_share.tcl`, its M7 share `make bus-plan`, its leakage and
 overflow the flow's (`figure 8_vt cell_leakage_slow_uw`, `figure 5_grt
@@ -233,7 +248,9 @@ modes, pin listing) are not committed in either release; `make gds views` rebuil
 
 Run names are those of [runs/README.rst](runs/README.rst). This table is
 release 1.3's: R16 is the whole sign-off run with record on commit
-`5d5c719`, R17 the release run on `62c5b9e` with the same build. The
+`5d5c719`, R17 the release run on `62c5b9e` with the same build, and R19
+the whole run with record and the release run on `5836e00`, the tag `v1.3`,
+with figures equal to R16's. The
 figures of releases 1.0 to 1.2 are in their sections above and in the
 README of their tags.
 
@@ -256,12 +273,12 @@ README of their tags.
 | DRC, LVS, routing, antennas | clean | DRC, LVS and routing pass (the kit has no antenna rules) | R16 |
 | equivalence | netlist equals RTL | proved for the synthesized and routed netlists | R16, CI |
 | coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.5% and 99.0%; 96.7% and 90.0% caught; release 1.3's survivors in [tb/README.rst](tb/README.rst), section "Release 1.3's draws" | R16, R19 |
-| gate simulation | every run passes from random and all-ones starts | 24 of 24; the latency run from random starts 1 to 60 on the synthesized and routed netlists, 60 of 60 each (`make gatesim-starts`) | R16, R17 |
+| gate simulation | every run passes from random and all-ones starts | 24 of 24; the latency run from random starts 1 to 60 on the synthesized and routed netlists, 60 of 60 each (`make gatesim-starts`) | R16, R17, R19 |
 | scan shift, 16 chains | every chain shifts | 16 chains pass, 1,108 cycles shifted | R16, `make check-scan` |
-| control outputs and clock-gate enables after reset, four-state | none unknown | pass, 406 clk and 32 pclk cycles; 116 gate enables | R16 (outputs), R18 (enables), `make check-reset` |
+| control outputs and clock-gate enables after reset, four-state | none unknown | pass, 406 clk and 32 pclk cycles; 116 gate enables | R16 (outputs), R19 (both), `make check-reset` |
 | power, workload run | (for IR) | 186.9 mW, of which 153.1 mW in the macros (estimate) and 33.8 mW in the standard cells | R16 |
 | global route | no overflow before detailed routing | 355 tracks over the adjusted capacity, none over the real one: **open** | R16 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed, record written); release run SIGNOFF PASS (29 passed, nothing open) | R16, R17 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed, record written); release run SIGNOFF PASS (29 passed, nothing open) | R16, R17, R19 |
 
 The SRAM macros have typical-only timing views and no layout, so every
 figure that touches them (macro paths, macro power and IR drop) is an
@@ -278,6 +295,10 @@ declaration order that design review CG-1 found (`b49107d`).
 
 Release 1.3, closed:
 
+- Sign-off: the whole run R16 with record and the release run R17, repeated
+  by run R19 (whole run with record, own checks and release run) from a
+  clean checkout of `5836e00` with an empty build folder. Release 1.3 is
+  tagged `v1.3` on `5836e00`, the commit of R19.
 - The RTL revision (step 0): the release 1.2 ECO's RTL and test patches in
   `rtl/`, `tb/`, `model/` and `tests/cases/` (commit `d2423ff`);
   `signoff lock` passes. `eco/return_count/` and the ECO's sign-off
