@@ -10,4 +10,13 @@ MUTANTS_MK_INCLUDED := 1
 mutant-proofs:
 	tools/mutants/prove.sh tests/cases/mutants/proofs.txt
 
+# GATED L2 AGAINST RELEASE 1.2
+# The gated l2_tlb against release 1.2's, with the clock gates modelled as
+# enables, at the macro pins that the macros act on; and the controls of
+# tests/cases/equivalence/proofs.txt, which must be reported as different.
+.PHONY: gating-equivalence
+
+gating-equivalence:
+	MUTANT_PROOF_DIR=$(BUILD)/gating_equivalence tools/mutants/prove.sh tests/cases/equivalence/proofs.txt
+
 endif

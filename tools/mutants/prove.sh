@@ -2,8 +2,8 @@
 set -e
 cd "$(dirname "$0")/../.."
 
-cases=tests/cases/mutants
-list=${1:-$cases/proofs.txt}
+list=${1:-tests/cases/mutants/proofs.txt}
+cases=$(dirname "$list")
 threads=${MUTANT_THREADS:-4}
 wall=${MUTANT_WALL_S:-600}
 
@@ -19,33 +19,42 @@ libs="$lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $lib_dir/fakeram_256x64.li
 lib_options=$(for lib in $libs; do printf -- '--lib %s ' "$lib"; done)
 liberty=$(echo "'$libs'" | sed "s/ \+/', '/g")
 
+[ -f "$list" ] || { echo "proofs: no list $list"; exit 1; }
+
 # FROZEN DESIGN
 # The frozen reference, lowered to gate cells with every x as 0, is the
 # candidate of each block proof. The mutant is the golden, with its x free.
+# It is built only where the list has a block proof.
 frozen=$out/frozen
 rm -rf "$frozen"
 mkdir -p "$frozen"
-# shellcheck disable=SC2086
-gatesyn ref --top "$top" $lib_options -o "$frozen/ref.v" $rtl > "$frozen/ref.log" 2>&1 \
-  || { tail -n 20 "$frozen/ref.log"; exit 1; }
-{
-  echo "read_liberty -lib $libs"
-  echo "read_verilog -icells $frozen/ref.v"
-  echo "hierarchy -top $top"
-  echo "techmap"
-  echo "setundef -zero"
-  echo "write_verilog -noattr -noexpr $frozen/gates.v"
-} > "$frozen/lower.ys"
-yosys -q -l "$frozen/lower.log" "$frozen/lower.ys" > /dev/null 2>&1 \
-  || { tail -n 20 "$frozen/lower.log"; exit 1; }
+if grep -q -E '^[^#[:space:]]+[[:space:]]+[a-z]+[[:space:]]+block([[:space:]]|$)' "$list"; then
+  # shellcheck disable=SC2086
+  gatesyn ref --top "$top" $lib_options -o "$frozen/ref.v" $rtl > "$frozen/ref.log" 2>&1 \
+    || { tail -n 20 "$frozen/ref.log"; exit 1; }
+  {
+    echo "read_liberty -lib $libs"
+    echo "read_verilog -icells $frozen/ref.v"
+    echo "hierarchy -top $top"
+    echo "techmap"
+    echo "setundef -zero"
+    echo "write_verilog -noattr -noexpr $frozen/gates.v"
+  } > "$frozen/lower.ys"
+  yosys -q -l "$frozen/lower.log" "$frozen/lower.ys" > /dev/null 2>&1 \
+    || { tail -n 20 "$frozen/lower.log"; exit 1; }
+fi
 
 # MUTANTS
 status=0
 count=0
 printf '%-26s %-10s %-15s %-10s %6s\n' mutant claim scope result time
-while read -r patch claim scope <&3; do
+while read -r patch claim scope pins <&3; do
   case "$patch" in ''|'#'*) continue ;; esac
+  # The fourth column chooses the macro pins that a module proof compares:
+  # all of them (the default) or only those that the macro acts on.
+  pins=${pins:-all}
   name=${patch%.patch}
+  [ "$pins" = all ] || name=${name}_$pins
   count=$((count + 1))
   work=$out/$name
   rm -rf "$work"
@@ -59,7 +68,10 @@ while read -r patch claim scope <&3; do
   fi
   start=$(date +%s)
 
-  if [ "$scope" = block ]; then
+  if [ "$scope" = block ] && [ "$pins" != all ]; then
+    result="no proof"
+    detail="a block proof compares every macro pin"
+  elif [ "$scope" = block ]; then
     # Register by register over the whole block, from any state in which the
     # paired registers agree.
     # shellcheck disable=SC2086
@@ -82,7 +94,7 @@ while read -r patch claim scope <&3; do
   else
     # One module, sequentially from the all-zero state, in the open tools
     code=0
-    MITER_MODULE=$scope MITER_FROZEN=. MITER_MUTANT=$work MITER_OUTPUT=$work/miter \
+    MITER_MODULE=$scope MITER_FROZEN=. MITER_MUTANT=$work MITER_OUTPUT=$work/miter MITER_MACRO_PINS=$pins \
       MITER_LIBS=$libs MITER_FILES=$rtl \
       yosys -q -l "$work/miter.log" -c scripts/mutant_miter.tcl > /dev/null 2>&1 || code=$?
     if [ "$code" -eq 0 ]; then
@@ -110,11 +122,11 @@ while read -r patch claim scope <&3; do
 done 3< "$list"
 
 if [ "$count" -eq 0 ]; then
-  echo "mutant proofs: no mutant in $list"
+  echo "proofs: no patch in $list"
   exit 1
 fi
 
 if [ "$status" -ne 0 ]; then
-  echo "mutant proofs: a result differs from its claim, logs in $out"
+  echo "proofs: a result differs from its claim, logs in $out"
 fi
 exit $status
