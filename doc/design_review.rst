@@ -222,7 +222,9 @@ gating of release 1.3*). Status "passed" names the run that covers it.
      - A checker bound to ``l2_tlb`` compares each gated word register
        with an ungated copy at every macro write, and ``data_q`` with its
        ungated copy; it runs beside the twelve bench runs.
-     - ``make gating-check`` (44 errors with the term removed)
+     - ``make gating-check`` (44 errors with the term removed),
+       ``make gating-equivalence`` (the copy without the term differs from
+       release 1.2's ``l2_tlb`` in frame 5)
      - passed, 12 of 12 clean
    * - CG-4
      - ``data_q`` is zero whenever ``hit_q`` is low, but no port shows a
@@ -231,7 +233,9 @@ gating of release 1.3*). Status "passed" names the run that covers it.
        bit. ``hit_q | rst`` are kept as margin.
      - low
      - The invariant is checked by the gating checker.
-     - ``make gating-check`` (8 to 9,568 errors without ``hit_q``)
+     - ``make gating-check`` (8 to 9,568 errors without ``hit_q``),
+       ``make gating-equivalence`` (the copy without ``hit_q`` differs
+       from release 1.2's ``l2_tlb`` at its ports in frame 5)
      - passed
    * - CG-5
      - An enable unknown or late after reset: every term of ``wdata_load``

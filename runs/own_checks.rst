@@ -337,6 +337,16 @@ Checks added or changed in release 1.3, each seen to fail once:
   of set e0 for vpn 0400407e0: way 0 written 1, matches 0``), exit 1, while
   the bench passes all twelve runs. With the new checker's ``bind``
   removed: 0 of 12 (no checker summary), exit 1.
+* ``make gating-equivalence`` (``tests/cases/equivalence/proofs.txt``,
+  ``scripts/mutant_miter.tcl`` with ``MITER_MACRO_PINS=acting``): the gated
+  ``l2_tlb`` against release 1.2's (the patch gives ``rtl/l2_tlb.sv`` of
+  ``d2423ff``) is equivalent by induction to depth 1 (8 s). The three
+  controls are reported as different, as the list claims: release 1.2's
+  copy compared at every macro pin (frame 1, the write-data registers that
+  hold where release 1.2's load), and the copies without ``scrub_pending``
+  in the write-data gate (CG-3) or without ``hit_q`` in the data words'
+  gate (CG-4), both in frame 5. 21 s in all. ``make mutant-proofs`` with
+  its list of three columns runs as before.
 * ``make mutant-proofs`` with the clock-gate model in
   ``scripts/mutant_miter.tcl``: a mutant that drops ``scrub_pending`` from
   ``wdata_load`` and one that drops ``hit_q`` from the data words' gate are

@@ -42,7 +42,20 @@ proc read_copy {dir name} {
   yosys opt_clean
   yosys select -assert-none t:\$dlatch
 
-  yosys expose -evert t:fakeram_256x64 t:fakeram7_128x64
+  # Macro pins. By default every input pin of a macro is compared in every
+  # cycle. With MITER_MACRO_PINS=acting only what the macro acts on is: the
+  # chip enable, the address while it is high, and the write enable and write
+  # data while both are high, which is all that the macro models in macros/
+  # read. The read data stays a free input shared by both copies.
+  if {$::macro_pins eq "acting"} {
+    yosys read_verilog -overwrite $::pins_model
+    yosys hierarchy -top $module
+    yosys flatten
+    yosys select -assert-none t:fakeram_256x64 t:fakeram7_128x64
+    yosys expose -evert t:macro_pins_256x64 t:macro_pins_128x64
+  } else {
+    yosys expose -evert t:fakeram_256x64 t:fakeram7_128x64
+  }
 
   # Undefined bits are the arms that elaboration leaves unassigned
   yosys opt_expr -mux_undef
@@ -67,6 +80,45 @@ puts $model_file {module ICGx1_ASAP7_75t_R (
       enable_latch = ENA | SE;
   assign GCLK = CLK & enable_latch;
 endmodule}
+close $model_file
+
+# MACRO PIN MODEL
+set macro_pins [expr {[info exists ::env(MITER_MACRO_PINS)] ? $::env(MITER_MACRO_PINS) : "all"}]
+if {$macro_pins ni {all acting}} {
+  error "MITER_MACRO_PINS must be all or acting, not $macro_pins"
+}
+set pins_model $output.pins.v
+set model_file [open $pins_model w]
+foreach {name bits} {fakeram_256x64 8 fakeram7_128x64 7} {
+  set pins macro_pins_[string range $name [string first _ $name]+1 end]
+  puts $model_file "(* blackbox *)
+module $pins (
+  input         ce,
+  input  \[[expr {$bits - 1}]:0\] addr,
+  input         write,
+  input  \[63:0\] wdata,
+  output \[63:0\] rdata
+);
+endmodule
+
+module $name (
+  output \[63:0\] rd_out,
+  input  \[[expr {$bits - 1}]:0\] addr_in,
+  input         we_in,
+  input  \[63:0\] wd_in,
+  input         clk,
+  input         ce_in
+);
+  $pins u_pins (
+    .ce    (ce_in),
+    .addr  (ce_in ? addr_in : [expr {$bits}]'d0),
+    .write (ce_in & we_in),
+    .wdata (ce_in & we_in ? wd_in : 64'd0),
+    .rdata (rd_out)
+  );
+endmodule
+"
+}
 close $model_file
 
 # FROZEN AND MUTANT

@@ -351,6 +351,19 @@ Release 1.3, closed:
   the twelve runs fail with the mutant, which the bench passes. Release
   1.3's survivors are listed in [tb/README.rst](tb/README.rst)
   ([runs/own_checks.rst](runs/own_checks.rst)).
+- The gated RTL is proved equal to release 1.2's (`make gating-equivalence`).
+  The RTL differs from release 1.2's only in `l2_tlb.sv` and in two lint
+  comments of `axbridge_tlb.sv` (`git diff d2423ff`). A miter of the two
+  `l2_tlb` copies, with each clock gate modelled as an enable, compares the
+  module's ports and, at each of the 24 macros, the chip enable, the address
+  while it is high and the write enable and data while both are high, which
+  is all that the macro models act on; the read data is a free input shared
+  by both copies. ABC proves it by induction to depth 1 from the all-zero
+  state with every input free, the reset included (8 s). Compared at every
+  macro pin the two differ in frame 1, and the copies that drop
+  `scrub_pending` or `hit_q` from a gate enable (design review CG-3, CG-4)
+  differ in frame 5; the target fails unless each control differs
+  ([runs/own_checks.rst](runs/own_checks.rst)).
 - The four-state reset check judges every clock gate's enable and test
   enable from the third cycle after reset as well as the control outputs:
   116 gates, none unknown. Two RTL copies that leave `wdata_load` or the
@@ -370,11 +383,13 @@ Release 1.3, open:
   real capacity; 301 of the 350 congested gcells are horizontal edges in the
   middle of the macro field, where the way results cross the columns on M6
   (the cause of runs R5 and R8). Detailed routing ends with 0 violations.
-- The equivalence of the gated RTL with release 1.2's RTL is not proved:
-  the write-data registers keep their value where release 1.2's load a new
-  word, so the two differ at the macros' write-data pins by design and a
-  register-matching proof cannot close. `make gating-check` compares the two
-  behaviours in simulation on the twelve bench runs.
+- The equivalence checker does not prove the gated RTL against release
+  1.2's: the write-data registers keep their value where release 1.2's load
+  a new word, so the two differ at the macros' write-data pins by design and
+  a register-matching proof cannot close. The sequential proof of
+  `make gating-equivalence` (closed items) stands in; it starts from the
+  all-zero state, as the mutant proofs' module scope does, not from any
+  state.
 - The locked bench does not see a dropped `scrub_pending` term of the write
   enable, nor a dropped `hit_q` term of the data words' gate (design review
   CG-3, CG-4), nor mutant 33 of the default draw (way 0 cleared by every
@@ -534,6 +549,7 @@ The test command, which CI runs, is
 | `make signoff` | everything from a clean checkout, the whole sign-off run and the own checks (`SIGNOFF_ARGS=--record` records `runs/signoff.csv`) |
 | `make model` | the protocol models (not in CI) |
 | `make gating-check` | the twelve bench runs with the checkers of the L2 gated registers and of the one-page invalidation bound in (CI, `make signoff`) |
+| `make gating-equivalence` | the gated `l2_tlb` proved against release 1.2's at its ports and the macro pins that the macros act on, with three controls that must differ (CI, `make signoff`) |
 | `make counter-mutants` | 15 hand-made mutants of `RET_MISMATCH_COUNT`, each run on the bench (CI, `make signoff`) |
 | `make gatesim-starts` | the bench's latency run on a netlist (`NETLIST=`, the synthesized one by default) from random starts 1 to 60 (routed netlist in CI, both in `make signoff`) |
 
