@@ -72,9 +72,10 @@ and nothing open ([excerpt](runs/r19_signoff_excerpt.txt)). Its figures
 equal R16's and R17's. The commits after `5d5c719` change no input of the
 layout or of sign-off; those after `b8d06d1` change the documents and the
 own checks, and `v1.3` stands on `5836e00`, the commit of R19. The
-commits after `5836e00` add two own checks that R19 did not run (the
-random-start gate simulation's refusal of kit latches and the checker of the
-one-page invalidation in `make gating-check`); CI runs both.
+commits after `5836e00` add own checks that R19 did not run (the
+random-start gate simulation's refusal of kit latches, the checker of the
+one-page invalidation in `make gating-check`, and `make
+gating-equivalence`); CI runs them.
 
 | figure | release 1.2 (R13, R14) | step 0: release 1.3 RTL, release 1.1 flow (R15) | release 1.3 (R16, R17, R19) | target |
 |---|---|---|---|---|
