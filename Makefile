@@ -191,8 +191,8 @@ gating-check:
 	GATING_CHECK_DIR=$(BUILD)/gating_check scripts/gating_check.sh
 
 # COUNTER MUTANTS
-# Hand-made mutants of RET_MISMATCH_COUNT and its decode, each run on the
-# bench; every one must be caught.
+# Hand-made mutants of RET_MISMATCH_COUNT, its decode, the RET_EN rule and
+# the APB-only reset, each run on the bench; every one must be caught.
 .PHONY: counter-mutants
 
 counter-mutants:

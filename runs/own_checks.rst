@@ -352,7 +352,8 @@ Checks added or changed in release 1.3, each seen to fail once:
   ``wdata_load`` and one that drops ``hit_q`` from the data words' gate are
   both reported as different (frame 5); before the model the miter stopped
   at the first clock gate. The five listed claims hold (1 min 26 s).
-* ``make counter-mutants`` on the RTL: 15 of 15 caught in 9 s.
+* ``make counter-mutants`` on the RTL: 15 of 15 caught in 9 s (before the
+  seven mutants of the RET_EN rule and the APB-only reset below).
 * ``make check-reset`` with the clock-gate enable checker
   (``tests/checkers/gate_enable_checker.sv``, bound to ``clock_gate``): on
   the RTL, 116 gates judged for 413 cycles each, none unknown. A copy of
@@ -370,3 +371,36 @@ Checks added or changed in release 1.3, each seen to fail once:
 * The ECO library's give-back (``eco_give_back``), on T13's routed
   database: with three cells of the worst path as the ECO's cells it moved
   24 cells on two paths through their nets; with no ECO cells, none.
+
+After tag v1.3
+--------------
+
+* ``make counter-mutants`` (``scripts/counter_mutants.sh``, list
+  ``tests/counter_mutants.txt``) takes a sixth field, the RTL file that
+  holds the text, so that mutants outside ``config_regs.sv`` can be listed.
+  Seven mutants were added for the two gaps that release 1.2 listed: five of
+  the ``CTRL.RET_EN`` rule (the enable dropped from the return check's
+  mismatch, inverted, taken from ``CTRL.WC_EN``, reset to 0, written from
+  bit 1) and two of the APB-only reset (the count cleared, or held, while
+  the APB domain's reset is high, through an upward reference to the top's
+  ``prst``). Run on the RTL of 5836e00's tree with 4 jobs: 22 of 22 caught
+  in 38 s; every new mutant fails in the ``apb`` run.
+
+  =======================  ==========================================  ===================================================
+  mutant                   change                                      first failure (apb run)
+  =======================  ==========================================  ===================================================
+  ret_en_ignored           RET_EN dropped from the mismatch            cycle 1693, mismatch 1 with RET_EN 0
+  ret_en_inverted          mismatch only while RET_EN is 0             cycle 19, mismatch 0 with RET_EN 1
+  ret_en_from_wc_en        the check follows CTRL.WC_EN                cycle 55225, mismatch 0 with RET_EN 1
+  ret_en_reset_low         RET_EN resets to 0                          cycle 19, mismatch 0 with RET_EN 1
+  ret_en_write_bit         a CTRL write sets RET_EN from bit 1         cycle 55225, mismatch 0 with RET_EN 1
+  apb_reset_clears_count   an APB reset alone clears the count         cycle 1099, reads 000000ae where the model gives 00ba
+  apb_reset_holds_count    the count stops during an APB reset         cycle 1099, reads 000000af where the model gives 00ba
+  =======================  ==========================================  ===================================================
+
+  Seen to fail: a list line whose sixth field names a file that is not in
+  ``rtl/`` stops the check with exit 1 (``no file rtl/no_such.sv``), and a
+  text that is not in the named file is reported as an error (``text found
+  0 times in rtl/return_check.sv``, "0 of 1 caught").
+  The ``resets`` run still reads no 0x28 after a core reset; the locked
+  bench is unchanged, so only the ``apb`` run's reset case checks that.

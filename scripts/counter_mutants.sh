@@ -4,7 +4,7 @@ cd "$(dirname "$0")/.."
 
 list=${1:-tests/counter_mutants.txt}
 jobs=${COUNTER_MUTANTS_JOBS:-4}
-target=rtl/config_regs.sv
+default_target=rtl/config_regs.sv
 start=$(date +%s)
 
 [ -f "$list" ] || { echo "counter mutants: no list $list"; exit 1; }
@@ -26,13 +26,19 @@ ids=()
 runs=()
 texts=()
 replacements=()
+targets=()
 while IFS= read -r line; do
   case "$line" in ''|'#'*) continue ;; esac
   IFS=$'\x1f' read -r -a fields <<< "${line// ;; /$'\x1f'}"
-  if [ "${#fields[@]}" -ne 5 ]; then
-    echo "counter mutants: not five fields: $line"
+  # A sixth field names the RTL file that holds the text, config_regs.sv
+  # if it is left out.
+  if [ "${#fields[@]}" -ne 5 ] && [ "${#fields[@]}" -ne 6 ]; then
+    echo "counter mutants: not five or six fields: $line"
     exit 1
   fi
+  target=$default_target
+  [ "${#fields[@]}" -eq 5 ] || target=rtl/${fields[5]}
+  [ -f "$target" ] || { echo "counter mutants: ${fields[0]}: no file $target"; exit 1; }
   for id in "${ids[@]}"; do
     [ "$id" != "${fields[0]}" ] || { echo "counter mutants: ${fields[0]} listed twice"; exit 1; }
   done
@@ -40,6 +46,7 @@ while IFS= read -r line; do
   runs+=("${fields[1]}")
   texts+=("${fields[2]}")
   replacements+=("${fields[3]}")
+  targets+=("$target")
 done < "$list"
 [ "${#ids[@]}" -gt 0 ] || { echo "counter mutants: no mutant in $list"; exit 1; }
 
@@ -101,9 +108,9 @@ count = source.count(text)
 if count == 1 and replacement != text:
     open(path, "w").write(source.replace(text, replacement))
 print(count if replacement != text else "no change")
-' "$tree/$target" "${texts[$index]}" "${replacements[$index]}")
+' "$tree/${targets[$index]}" "${texts[$index]}" "${replacements[$index]}")
   if [ "$count" != 1 ]; then
-    printf 'error\ttext found %s times in %s\n' "$count" "$target" > "$tree/verdict"
+    printf 'error\ttext found %s times in %s\n' "$count" "${targets[$index]}" > "$tree/verdict"
     return
   fi
   local mutant_runs

@@ -365,6 +365,10 @@ Release 1.3, closed:
   `scrub_pending` or `hit_q` from a gate enable (design review CG-3, CG-4)
   differ in frame 5; the target fails unless each control differs
   ([runs/own_checks.rst](runs/own_checks.rst)).
+- `make counter-mutants` has mutants of the `RET_EN` rule (five) and of the
+  APB-only reset (two), which release 1.2 listed as missing; all 22 of the
+  list are caught on the RTL, every new one in the `apb` run (after tag
+  `v1.3`, [runs/own_checks.rst](runs/own_checks.rst)).
 - The four-state reset check judges every clock gate's enable and test
   enable from the third cycle after reset as well as the control outputs:
   116 gates, none unknown. Two RTL copies that leave `wdata_load` or the
@@ -394,9 +398,9 @@ Release 1.3, open:
 - The locked bench does not see a dropped `scrub_pending` term of the write
   enable, nor a dropped `hit_q` term of the data words' gate (design review
   CG-3, CG-4), nor mutant 33 of the default draw (way 0 cleared by every
-  one-page invalidation); only `make gating-check` does. The counter's tests have no
-  mutant of the `RET_EN` rule or of the APB-only reset, and the `resets` run
-  reads no 0x28 after a core reset.
+  one-page invalidation); only `make gating-check` does. The `resets` run
+  reads no 0x28 after a core reset, so only the `apb` run's reset case
+  checks that the count clears.
 - The flow's final report reads setup on output ports against the layout
   tool's own reference edge (+2.5 to +9.9 ps in T16 to T18, where OpenROAD
   and sign-off read +14.5 ps or more); sign-off's figure is the one judged.
@@ -444,8 +448,10 @@ in `tb/` and runs the counter mutants in CI as `make counter-mutants`):
   `RET_EN` rule or of the APB-only reset, which lie outside the register
   file, and the `resets` run reads no 0x28 after a core reset, so only the
   `apb` run's reset case checks that. In release 1.3 the same 15 mutants
-  run on the RTL as `make counter-mutants`, in CI and `make signoff`, with
-  the same two gaps, since the locked bench is unchanged.
+  run on the RTL as `make counter-mutants`, in CI and `make signoff`; after
+  tag `v1.3` that list gained seven mutants of the `RET_EN` rule and the
+  APB-only reset, all caught. The `resets` run's gap stays, since the locked
+  bench is unchanged.
 - The ECO's threshold give-back moved 92 logic cells of the start one
   threshold faster, which sign-off counts as resized.
 - `tb/README.rst`, locked with the bench, still gives the scan shift
@@ -551,7 +557,7 @@ The test command, which CI runs, is
 | `make model` | the protocol models (not in CI) |
 | `make gating-check` | the twelve bench runs with the checkers of the L2 gated registers and of the one-page invalidation bound in (CI, `make signoff`) |
 | `make gating-equivalence` | the gated `l2_tlb` proved against release 1.2's at its ports and the macro pins that the macros act on, with three controls that must differ (CI, `make signoff`) |
-| `make counter-mutants` | 15 hand-made mutants of `RET_MISMATCH_COUNT`, each run on the bench (CI, `make signoff`) |
+| `make counter-mutants` | 22 hand-made mutants of `RET_MISMATCH_COUNT`, its decode, the `RET_EN` rule and the APB-only reset, each run on the bench (CI, `make signoff`) |
 | `make gatesim-starts` | the bench's latency run on a netlist (`NETLIST=`, the synthesized one by default) from random starts 1 to 60 (routed netlist in CI, both in `make signoff`) |
 
 `build/` may be a link to a cache folder. Every stage is redone when the
