@@ -12,7 +12,7 @@ SYNTH_DIR  := $(BUILD)/synth
 PNR_DIR    := $(BUILD)/pnr
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: all lint bench synth floorplan place cts route eco gds views signoff model ci clean readme-picture power-sources check-scan check-reset bus-plan bus-plan-doc port-budget check-views ir-map census
+.PHONY: all lint bench synth floorplan place cts route eco gds views signoff model ci clean tags readme-picture power-sources check-scan check-reset bus-plan bus-plan-doc port-budget check-views ir-map census
 
 all: place
 
@@ -171,6 +171,22 @@ ir-map: $(PLACE_DB)
 
 clean:
 	rm -rf $(BUILD)/*
+
+# RELEASE TAGS
+# Sets the release tags of runs/release_tags.txt that the checkout lacks.
+.PHONY: tags
+
+tags:
+	@grep -v '^#' runs/release_tags.txt | while read -r tag commit; do \
+	  [ -n "$$tag" ] || continue; \
+	  git cat-file -e "$$commit^{commit}" 2> /dev/null || { echo "tags: $$tag: commit $$commit is not in this checkout"; exit 1; }; \
+	  if existing=$$(git rev-parse -q --verify "refs/tags/$$tag^{commit}"); then \
+	    [ "$$existing" = "$$commit" ] || { echo "tags: $$tag stands on $$existing, the list gives $$commit"; exit 1; }; \
+	    echo "tags: $$tag already on $$commit"; \
+	  else \
+	    git tag "$$tag" "$$commit" && echo "tags: $$tag set on $$commit"; \
+	  fi; \
+	done
 
 # GATE SIMULATION FROM RANDOM STARTS
 # The bench's latency run on a netlist (the synthesized one unless NETLIST is

@@ -17,8 +17,9 @@ and the bench fix of run R12, and clock-gates the L2 ways' word registers in
 the RTL and the register enables of eight bits or more in synthesis, so that
 the standard-cell power of the workload run and the routed hold cells meet
 the two targets that release 1.1 left open. What stays open is listed under
-"Status" below. Tags are not carried by every checkout: `git tag v1.3
-5836e00`, `git tag v1.2 99fe1f9`, `git tag v1.1 a5d4379` and `git tag v1.0 fa3b4d1` set them again.
+"Status" below. Tags are not carried by every checkout: `make tags` sets
+them again from [runs/release_tags.txt](runs/release_tags.txt) (`v1.3` on
+`5836e00`, `v1.2` on `99fe1f9`, `v1.1` on `a5d4379`, `v1.0` on `fa3b4d1`).
 
 ![Routed block, floorplan view](doc/images/layout.png)
 
@@ -555,6 +556,7 @@ The test command, which CI runs, is
 | `make power-sources` | sign-off feed points at the bump grid, after a layout change |
 | `make signoff` | everything from a clean checkout, the whole sign-off run and the own checks (`SIGNOFF_ARGS=--record` records `runs/signoff.csv`) |
 | `make model` | the protocol models (not in CI) |
+| `make tags` | the release tags of `runs/release_tags.txt` that the checkout lacks |
 | `make gating-check` | the twelve bench runs with the checkers of the L2 gated registers and of the one-page invalidation bound in (CI, `make signoff`) |
 | `make gating-equivalence` | the gated `l2_tlb` proved against release 1.2's at its ports and the macro pins that the macros act on, with three controls that must differ (CI, `make signoff`) |
 | `make counter-mutants` | 22 hand-made mutants of `RET_MISMATCH_COUNT`, its decode, the `RET_EN` rule and the APB-only reset, each run on the bench (CI, `make signoff`) |
