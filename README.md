@@ -111,7 +111,8 @@ violations.
 
 ## Earlier releases from their tags
 
-Each tag rebuilds its release: `git checkout v1.2` (or `v1.1`, `v1.0`) in
+Each tag rebuilds its release (`make tags` first, where the checkout lacks
+them): `git checkout v1.2` (or `v1.1`, `v1.0`) in
 a clean checkout, then `make signoff` (release 1.2 also builds and signs off
 the ECO, `make eco-layout eco-signoff`). The locked bench is now release
 1.2's, so the sign-off `lock` item of those tags fails: tag `v1.1` and `v1.0`
