@@ -403,4 +403,18 @@ After tag v1.3
   text that is not in the named file is reported as an error (``text found
   0 times in rtl/return_check.sv``, "0 of 1 caught").
   The ``resets`` run still reads no 0x28 after a core reset; the locked
-  bench is unchanged, so only the ``apb`` run's reset case checks that.
+  bench is unchanged. The checker below sees the count in that run.
+* ``make gating-check`` with ``tests/checkers/ret_count_checker.sv`` bound
+  to ``config_regs``: it keeps its own count from the request port, the
+  reset and the mismatch output (interface, "Registers") and compares it
+  with ``mismatch_count`` in every cycle after the first core reset. On the
+  RTL: 12 of 12 runs clean, 22 s; the ``resets`` run compares 8,172 cycles
+  and sees 14 core resets of a nonzero count, the ``apb`` run 85,579 cycles,
+  19 clearing writes and 1,118 cycles at saturation. Seen to fail, each on a
+  copy of the tree with one counter mutant of the list applied:
+  ``reset_at_power_up_only`` (a core reset clears only an unknown count):
+  the bench passes ``resets`` (seed 3) and the checker fails it with 5,913
+  errors (first ``RET_MISMATCH_COUNT is 01b5, expected 0000``), 8 of 12
+  runs clean; ``no_core_reset``: 0 of 12 clean (``is xxxx, expected
+  0000``); ``apb_reset_clears_count``: 0 of 12 clean (``is 0000, expected
+  0001``), the bench passing ``resets`` and nine other runs.

@@ -74,9 +74,10 @@ equal R16's and R17's. The commits after `5d5c719` change no input of the
 layout or of sign-off; those after `b8d06d1` change the documents and the
 own checks, and `v1.3` stands on `5836e00`, the commit of R19. The
 commits after `5836e00` add own checks that R19 did not run (the
-random-start gate simulation's refusal of kit latches, the checker of the
-one-page invalidation in `make gating-check`, and `make
-gating-equivalence`); CI runs them.
+random-start gate simulation's refusal of kit latches, the checkers of the
+one-page invalidation and of `RET_MISMATCH_COUNT` in `make gating-check`,
+`make gating-equivalence`, seven more counter mutants and `make tags`); CI
+runs them.
 
 | figure | release 1.2 (R13, R14) | step 0: release 1.3 RTL, release 1.1 flow (R15) | release 1.3 (R16, R17, R19) | target |
 |---|---|---|---|---|
@@ -371,6 +372,14 @@ Release 1.3, closed:
   APB-only reset (two), which release 1.2 listed as missing; all 22 of the
   list are caught on the RTL, every new one in the `apb` run (after tag
   `v1.3`, [runs/own_checks.rst](runs/own_checks.rst)).
+- `make gating-check` binds a checker of `RET_MISMATCH_COUNT`
+  (`tests/checkers/ret_count_checker.sv`) that keeps its own count from the
+  register file's request port, its reset and the mismatch output, and
+  compares it with the register in every cycle of every run. Clean in the
+  twelve runs on the RTL (the `resets` run clears a nonzero count by a core
+  reset 14 times); with the count cleared only while unknown at reset, the
+  bench passes the `resets` run and the checker fails it with 5,913 errors
+  (after tag `v1.3`, [runs/own_checks.rst](runs/own_checks.rst)).
 - The four-state reset check judges every clock gate's enable and test
   enable from the third cycle after reset as well as the control outputs:
   116 gates, none unknown. Two RTL copies that leave `wdata_load` or the
@@ -400,9 +409,9 @@ Release 1.3, open:
 - The locked bench does not see a dropped `scrub_pending` term of the write
   enable, nor a dropped `hit_q` term of the data words' gate (design review
   CG-3, CG-4), nor mutant 33 of the default draw (way 0 cleared by every
-  one-page invalidation); only `make gating-check` does. The `resets` run
-  reads no 0x28 after a core reset, so only the `apb` run's reset case
-  checks that the count clears.
+  one-page invalidation), nor, in the `resets` run, a count that a core
+  reset does not clear (that run reads no 0x28 after a core reset); only
+  `make gating-check` does.
 - The flow's final report reads setup on output ports against the layout
   tool's own reference edge (+2.5 to +9.9 ps in T16 to T18, where OpenROAD
   and sign-off read +14.5 ps or more); sign-off's figure is the one judged.
@@ -558,7 +567,7 @@ The test command, which CI runs, is
 | `make signoff` | everything from a clean checkout, the whole sign-off run and the own checks (`SIGNOFF_ARGS=--record` records `runs/signoff.csv`) |
 | `make model` | the protocol models (not in CI) |
 | `make tags` | the release tags of `runs/release_tags.txt` that the checkout lacks |
-| `make gating-check` | the twelve bench runs with the checkers of the L2 gated registers and of the one-page invalidation bound in (CI, `make signoff`) |
+| `make gating-check` | the twelve bench runs with the checkers of the L2 gated registers, of the one-page invalidation and of `RET_MISMATCH_COUNT` bound in (CI, `make signoff`) |
 | `make gating-equivalence` | the gated `l2_tlb` proved against release 1.2's at its ports and the macro pins that the macros act on, with three controls that must differ (CI, `make signoff`) |
 | `make counter-mutants` | 22 hand-made mutants of `RET_MISMATCH_COUNT`, its decode, the `RET_EN` rule and the APB-only reset, each run on the bench (CI, `make signoff`) |
 | `make gatesim-starts` | the bench's latency run on a netlist (`NETLIST=`, the synthesized one by default) from random starts 1 to 60 (routed netlist in CI, both in `make signoff`) |
