@@ -418,3 +418,16 @@ After tag v1.3
   runs clean; ``no_core_reset``: 0 of 12 clean (``is xxxx, expected
   0000``); ``apb_reset_clears_count``: 0 of 12 clean (``is 0000, expected
   0001``), the bench passing ``resets`` and nine other runs.
+* ``make gating-check`` with ``tests/checkers/wc_inv_fill_checker.sv``
+  bound to ``walk_cache``: in the cycle after each invalidation pulse the
+  walk-cache macro pins may show only the APB array write taken in the
+  pulse's cycle (*Axbridge-TLB specification*, section "Invalidation": a
+  fill in the cycle that the marks are set is dropped). On the RTL: 12 of
+  12 runs clean, 35 s with a CI run beside it; 390 pulses in all, 10 of them
+  with a fill request (dr3 9, workload 1), none with an array write
+  request, so the allowance for an array write is not exercised. Seen to
+  fail: with ``tests/cases/mutants/walk_sequencer_328.patch`` (mutant 108
+  of the default draw, 109 of the control draw) applied to a copy of the
+  tree, 10 of 12 clean, dr3 with 18 and workload with 2 checker errors
+  (first ``tag macro of way 0 written at set 03 with 8000002050040600
+  after an invalidation pulse``), the bench passing all twelve.

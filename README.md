@@ -75,7 +75,8 @@ layout or of sign-off; those after `b8d06d1` change the documents and the
 own checks, and `v1.3` stands on `5836e00`, the commit of R19. The
 commits after `5836e00` add own checks that R19 did not run (the
 random-start gate simulation's refusal of kit latches, the checkers of the
-one-page invalidation and of `RET_MISMATCH_COUNT` in `make gating-check`,
+one-page invalidation, of `RET_MISMATCH_COUNT` and of the walk-cache fill in
+`make gating-check`,
 `make gating-equivalence`, seven more counter mutants and `make tags`); CI
 runs them.
 
@@ -380,6 +381,14 @@ Release 1.3, closed:
   reset 14 times); with the count cleared only while unknown at reset, the
   bench passes the `resets` run and the checker fails it with 5,913 errors
   (after tag `v1.3`, [runs/own_checks.rst](runs/own_checks.rst)).
+- `make gating-check` binds a checker of the walk-cache fill against an
+  invalidation in the same cycle (`tests/checkers/wc_inv_fill_checker.sv`,
+  *Axbridge-TLB specification*, section "Invalidation"): after each
+  invalidation pulse only the APB array write of the pulse's cycle may
+  reach the walk-cache macros. Clean in the twelve runs on the RTL; with
+  mutant 108 of the default draw (109 of the control draw), listed as a
+  weakness since release 1.1, dr3 and workload fail while the bench passes
+  all twelve (after tag `v1.3`, [tb/README.rst](tb/README.rst)).
 - The four-state reset check judges every clock gate's enable and test
   enable from the third cycle after reset as well as the control outputs:
   116 gates, none unknown. Two RTL copies that leave `wdata_load` or the
@@ -409,9 +418,10 @@ Release 1.3, open:
 - The locked bench does not see a dropped `scrub_pending` term of the write
   enable, nor a dropped `hit_q` term of the data words' gate (design review
   CG-3, CG-4), nor mutant 33 of the default draw (way 0 cleared by every
-  one-page invalidation), nor, in the `resets` run, a count that a core
-  reset does not clear (that run reads no 0x28 after a core reset); only
-  `make gating-check` does.
+  one-page invalidation), nor mutant 109 of the control draw (a walk-cache
+  fill kept in the cycle of an invalidation), nor, in the `resets` run, a
+  count that a core reset does not clear (that run reads no 0x28 after a
+  core reset); only `make gating-check` does.
 - The flow's final report reads setup on output ports against the layout
   tool's own reference edge (+2.5 to +9.9 ps in T16 to T18, where OpenROAD
   and sign-off read +14.5 ps or more); sign-off's figure is the one judged.
@@ -537,7 +547,9 @@ and hold-cell targets, and the station's port skew is 30.4 ps in R16):
 - Mutants: three survivors stay listed as weaknesses that the interface
   allows (`walk_sequencer.sv:328`, two over-wide L1 invalidation compares of
   the second draw); two default-draw survivors are proved equivalent by
-  `make mutant-proofs` (see [tb/README.rst](tb/README.rst)).
+  `make mutant-proofs` (see [tb/README.rst](tb/README.rst)). After tag
+  `v1.3`, `make gating-check` catches the first of them, which the
+  specification forbids.
 - The SRAMs have typical-only timing views and no layout, so their paths,
   power and IR drop are estimates. Sign-off adds the limits' macro power to
   each macro's Liberty clock power, so the drop is judged at about twice the
@@ -567,7 +579,7 @@ The test command, which CI runs, is
 | `make signoff` | everything from a clean checkout, the whole sign-off run and the own checks (`SIGNOFF_ARGS=--record` records `runs/signoff.csv`) |
 | `make model` | the protocol models (not in CI) |
 | `make tags` | the release tags of `runs/release_tags.txt` that the checkout lacks |
-| `make gating-check` | the twelve bench runs with the checkers of the L2 gated registers, of the one-page invalidation and of `RET_MISMATCH_COUNT` bound in (CI, `make signoff`) |
+| `make gating-check` | the twelve bench runs with the checkers of the L2 gated registers, of the one-page invalidation, of `RET_MISMATCH_COUNT` and of the walk-cache fill bound in (CI, `make signoff`) |
 | `make gating-equivalence` | the gated `l2_tlb` proved against release 1.2's at its ports and the macro pins that the macros act on, with three controls that must differ (CI, `make signoff`) |
 | `make counter-mutants` | 22 hand-made mutants of `RET_MISMATCH_COUNT`, its decode, the `RET_EN` rule and the APB-only reset, each run on the bench (CI, `make signoff`) |
 | `make gatesim-starts` | the bench's latency run on a netlist (`NETLIST=`, the synthesized one by default) from random starts 1 to 60 (routed netlist in CI, both in `make signoff`) |
