@@ -16,6 +16,7 @@ cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
   echo tests/checkers/l2_page_inv_checker.sv
   echo tests/checkers/ret_count_checker.sv
   echo tests/checkers/wc_inv_fill_checker.sv
+  echo tests/checkers/l1_page_inv_checker.sv
   echo "-v $cells"
   echo macros/fakeram_256x64.sv
   echo macros/fakeram7_128x64.sv
