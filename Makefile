@@ -89,7 +89,7 @@ ci-gatesim-starts: ci-flow
 # The counter mutants, the gating check and the gated L2's proof against
 # release 1.2 follow the function checks, so that they do not share the cores.
 ci-counter-mutants: ci-function
-	$(MAKE) counter-mutants gating-check gating-equivalence
+	$(MAKE) counter-mutants gating-check gating-controls gating-equivalence
 
 # SIGN-OFF
 # Every stage from a clean checkout to GDS and views, then the whole sign-off
@@ -98,7 +98,7 @@ signoff: gds views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(CI_OUT)/$(TOP)
 	$(MAKE) check-floorplan check-clock equivalence check-scan check-reset bus-plan port-budget check-views census
 	tclsh scripts/slvt_share.tcl $(PNR_DIR)/6_final.v
-	$(MAKE) counter-mutants gating-check gating-equivalence
+	$(MAKE) counter-mutants gating-check gating-controls gating-equivalence
 	$(MAKE) gatesim-starts
 	$(MAKE) gatesim-starts NETLIST=$(PNR_DIR)/6_final.v
 
@@ -205,6 +205,13 @@ gatesim-starts: $(or $(NETLIST),$(SYNTH_DIR)/$(TOP).v)
 
 gating-check:
 	GATING_CHECK_DIR=$(BUILD)/gating_check scripts/gating_check.sh
+
+# Copies of the tree that each carry one fault of tests/cases/checkers/controls.txt;
+# the gating check must fail on every copy with the named checker's errors.
+.PHONY: gating-controls
+
+gating-controls:
+	GATING_CONTROLS_DIR=$(BUILD)/gating_controls scripts/gating_controls.sh tests/cases/checkers/controls.txt
 
 # COUNTER MUTANTS
 # Hand-made mutants of RET_MISMATCH_COUNT, its decode, the RET_EN rule and

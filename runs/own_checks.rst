@@ -431,3 +431,25 @@ After tag v1.3
   tree, 10 of 12 clean, dr3 with 18 and workload with 2 checker errors
   (first ``tag macro of way 0 written at set 03 with 8000002050040600
   after an invalidation pulse``), the bench passing all twelve.
+* ``make gating-check`` with ``tests/checkers/l1_page_inv_checker.sv``
+  bound to ``l1_dtlb``: at each one-page invalidation at the L1's port,
+  every valid entry is compared with the page above its own page size by
+  the checker's own compare, and at the next edge the valid bits must be
+  those of the entries that did not match, less the entry a fill wrote and
+  the entries an ``ASSIST`` removed. On the RTL: 12 of 12 runs clean
+  (252 invalidations in all, 185 matching entries, 7 of them large pages,
+  all in dr4). Seen to fail with the two patches of the effect of release
+  1.1's second-draw mutants 0 and 24: entry 41 compared as a 1 GB page, 8
+  of 12 clean (workload, dr3, dr4, review2 fail; first ``invalidation of
+  vpn 030002010: entry 41 valid 0, expected 1 (matched 0)``); entry 76
+  compared on ``VPN[8:0]`` alone, 11 of 12 clean (dr3); the bench passes
+  all twelve with either.
+* ``make gating-controls`` (``scripts/gating_controls.sh``, list
+  ``tests/cases/checkers/controls.txt``): 7 of 7 caught in 53 s on 4 jobs,
+  each with errors of the named checker (CG-3 44 and CG-4 12,132 of
+  ``l2_gating_checker``, mutant 33 209 of ``l2_page_inv_checker``, the
+  counter mutant 11,182 of ``ret_count_checker``, mutant 108 20 of
+  ``wc_inv_fill_checker``, the L1 patches 7 and 2 of
+  ``l1_page_inv_checker``). Seen to fail on a scratch list: a comment-only
+  patch "missed", a patch that does not apply and CG-3 named with the L1
+  checker "error", "0 of 3 caught", exit 1.

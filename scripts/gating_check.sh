@@ -30,12 +30,14 @@ for run in "$@"; do
   [ -n "$verdict" ] || verdict="BENCH FAIL (no verdict)"
   [ "$code" -eq 0 ] || verdict="$verdict, exit $code"
   errors=$(grep -c '^ERROR' "$log")
-  checker_errors=$(grep -c -E '^ERROR .* (l2_gating_checker|l2_page_inv_checker|ret_count_checker|wc_inv_fill_checker):' "$log")
+  checker_errors=$(grep -c -E '^ERROR .* (l2_gating_checker|l2_page_inv_checker|ret_count_checker|wc_inv_fill_checker|l1_page_inv_checker):' "$log")
   summary=$(grep '^l2_gating_checker:' "$log" | tail -n 1)
   page_summary=$(grep '^l2_page_inv_checker:' "$log" | tail -n 1)
   count_summary=$(grep '^ret_count_checker:' "$log" | tail -n 1)
   fill_summary=$(grep '^wc_inv_fill_checker:' "$log" | tail -n 1)
-  if [ -z "$summary" ] || [ -z "$page_summary" ] || [ -z "$count_summary" ] || [ -z "$fill_summary" ]; then
+  l1_summary=$(grep '^l1_page_inv_checker:' "$log" | tail -n 1)
+  if [ -z "$summary" ] || [ -z "$page_summary" ] || [ -z "$count_summary" ] || [ -z "$fill_summary" ] ||
+     [ -z "$l1_summary" ]; then
     result="no checker summary"
   elif [ "$verdict" = "BENCH PASS" ] && [ "$errors" -eq 0 ]; then
     result=clean

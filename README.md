@@ -75,8 +75,8 @@ layout or of sign-off; those after `b8d06d1` change the documents and the
 own checks, and `v1.3` stands on `5836e00`, the commit of R19. The
 commits after `5836e00` add own checks that R19 did not run (the
 random-start gate simulation's refusal of kit latches, the checkers of the
-one-page invalidation, of `RET_MISMATCH_COUNT` and of the walk-cache fill in
-`make gating-check`,
+L2 and L1 one-page invalidations, of `RET_MISMATCH_COUNT` and of the
+walk-cache fill in `make gating-check`, `make gating-controls`,
 `make gating-equivalence`, seven more counter mutants and `make tags`); CI
 runs them.
 
@@ -389,6 +389,16 @@ Release 1.3, closed:
   mutant 108 of the default draw (109 of the control draw), listed as a
   weakness since release 1.1, dr3 and workload fail while the bench passes
   all twelve (after tag `v1.3`, [tb/README.rst](tb/README.rst)).
+- `make gating-check` binds a checker of the L1's one-page invalidation
+  (`tests/checkers/l1_page_inv_checker.sv`, *Axbridge-TLB specification*,
+  section "Invalidation"): the entries cleared are exactly those whose VPN
+  matches above their own page size. Clean in the twelve runs on the RTL;
+  patches with the effect of release 1.1's second-draw survivors 0 and 24,
+  listed as weaknesses since then, fail it while the bench passes all
+  twelve. `make gating-controls` (CI, `make signoff`) runs the gating check
+  on a copy of the tree for each of seven faults, one or more a checker,
+  and requires each to fail with the named checker's errors: 7 of 7
+  ([tb/README.rst](tb/README.rst), after tag `v1.3`).
 - The four-state reset check judges every clock gate's enable and test
   enable from the third cycle after reset as well as the control outputs:
   116 gates, none unknown. Two RTL copies that leave `wdata_load` or the
@@ -548,8 +558,9 @@ and hold-cell targets, and the station's port skew is 30.4 ps in R16):
   allows (`walk_sequencer.sv:328`, two over-wide L1 invalidation compares of
   the second draw); two default-draw survivors are proved equivalent by
   `make mutant-proofs` (see [tb/README.rst](tb/README.rst)). After tag
-  `v1.3`, `make gating-check` catches the first of them, which the
-  specification forbids.
+  `v1.3`, `make gating-check` catches all three (the last two through
+  patches of the same effect), since the specification forbids what they
+  do.
 - The SRAMs have typical-only timing views and no layout, so their paths,
   power and IR drop are estimates. Sign-off adds the limits' macro power to
   each macro's Liberty clock power, so the drop is judged at about twice the
@@ -579,8 +590,9 @@ The test command, which CI runs, is
 | `make signoff` | everything from a clean checkout, the whole sign-off run and the own checks (`SIGNOFF_ARGS=--record` records `runs/signoff.csv`) |
 | `make model` | the protocol models (not in CI) |
 | `make tags` | the release tags of `runs/release_tags.txt` that the checkout lacks |
-| `make gating-check` | the twelve bench runs with the checkers of the L2 gated registers, of the one-page invalidation, of `RET_MISMATCH_COUNT` and of the walk-cache fill bound in (CI, `make signoff`) |
+| `make gating-check` | the twelve bench runs with the checkers of the L2 gated registers, of the one-page invalidation, of `RET_MISMATCH_COUNT`, of the walk-cache fill and of the L1 one-page invalidation bound in (CI, `make signoff`) |
 | `make gating-equivalence` | the gated `l2_tlb` proved against release 1.2's at its ports and the macro pins that the macros act on, with three controls that must differ (CI, `make signoff`) |
+| `make gating-controls` | the gating check on copies of the tree with one fault each, every copy to fail with the named checker's errors (CI, `make signoff`) |
 | `make counter-mutants` | 22 hand-made mutants of `RET_MISMATCH_COUNT`, its decode, the `RET_EN` rule and the APB-only reset, each run on the bench (CI, `make signoff`) |
 | `make gatesim-starts` | the bench's latency run on a netlist (`NETLIST=`, the synthesized one by default) from random starts 1 to 60 (routed netlist in CI, both in `make signoff`) |
 
