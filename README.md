@@ -418,6 +418,10 @@ Release 1.3, open:
   real capacity; 301 of the 350 congested gcells are horizontal edges in the
   middle of the macro field, where the way results cross the columns on M6
   (the cause of runs R5 and R8). Detailed routing ends with 0 violations.
+  Removing them needs a horizontal channel in the macro field, which the
+  outline fixed since release 1.0 leaves no room for, or a register stage
+  on the way results, which would change the L2 hit latency
+  ([runs/r5_overflow.rst](runs/r5_overflow.rst)); neither is made.
 - The equivalence checker does not prove the gated RTL against release
   1.2's: the write-data registers keep their value where release 1.2's load
   a new word, so the two differ at the macros' write-data pins by design and
@@ -429,9 +433,11 @@ Release 1.3, open:
   enable, nor a dropped `hit_q` term of the data words' gate (design review
   CG-3, CG-4), nor mutant 33 of the default draw (way 0 cleared by every
   one-page invalidation), nor mutant 109 of the control draw (a walk-cache
-  fill kept in the cycle of an invalidation), nor, in the `resets` run, a
-  count that a core reset does not clear (that run reads no 0x28 after a
-  core reset); only `make gating-check` does.
+  fill kept in the cycle of an invalidation), nor an L1 invalidation that
+  clears entries that do not match (release 1.1's second-draw survivors 0
+  and 24), nor, in the `resets` run, a count that a core reset does not
+  clear (that run reads no 0x28 after a core reset); only the own checkers
+  of `make gating-check` do, and the bench stays locked.
 - The flow's final report reads setup on output ports against the layout
   tool's own reference edge (+2.5 to +9.9 ps in T16 to T18, where OpenROAD
   and sign-off read +14.5 ps or more); sign-off's figure is the one judged.
