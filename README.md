@@ -419,7 +419,7 @@ Release 1.3, open:
   middle of the macro field, where the way results cross the columns on M6
   (the cause of runs R5 and R8). Detailed routing ends with 0 violations.
   Removing them needs a horizontal channel in the macro field, which the
-  outline fixed since release 1.0 leaves no room for, or a register stage
+  outline, kept as in release 1.1's LEF, leaves no room for, or a register stage
   on the way results, which would change the L2 hit latency
   ([runs/r5_overflow.rst](runs/r5_overflow.rst)); neither is made.
 - The equivalence checker does not prove the gated RTL against release
