@@ -16,7 +16,8 @@ E7 ran on the rebuilt R10 layout; the E1-E6 row gives the worst of them, and
 each trial's figures are in its record. The clock-gating trials T9a to T16
 of release 1.3 ran from synthesis, in scratch checkouts or in the main
 one; the T9-16 row gives the worst of them. The slack and hold of R16 to
-R19 are sign-off's.
+R20 are sign-off's. R20 repeats R19 on a commit that adds own checks and
+changes no input of the layout or of sign-off.
 
 =====  ==========  ================  =========  =========  ==========  ========  =====  ==========  ===========================
 run    commit      stage reached     WNS (ps)   TNS (ps)   hold (ps)   overflow  DRC    area (um2)  record
@@ -54,4 +55,5 @@ R16    5d5c719     sign-off (whole)  +15.3      0          +3.3 (FF)   355      
 R17    b8d06d1     release (whole)   +15.3      0          +3.3 (FF)   355       0      12,142      `r16_clock_gating.rst`
 R18    5836e00     release           +15.3      0          +3.3 (FF)   355       0      12,142      `r18_release_excerpt.txt`
 R19    5836e00     release (whole)   +15.3      0          +3.3 (FF)   355       0      12,142      `r19_signoff_excerpt.txt`
+R20    7ee0e90     release (whole)   +15.3      0          +3.3 (FF)   355       0      12,142      `r20_signoff_excerpt.txt`
 =====  ==========  ================  =========  =========  ==========  ========  =====  ==========  ===========================

@@ -10,7 +10,9 @@ bus, and an APB slave on its own clock. It is one flat ASAP7 block at
 1.2 GHz (833.33 ps), routed to GDS.
 
 **Status: release 1.3 is signed off (runs R16 to R19) and tagged `v1.3` on
-`5836e00`, the commit of run R19.**
+`5836e00`, the commit of run R19. Run R20 repeats the whole and the release
+run on `7ee0e90`, which adds own checks: SIGNOFF PASS in both, every own
+check passing, figures equal to R19's.**
 Release 1.3 is a new RTL
 revision: it takes in the release 1.2 ECO (`RET_MISMATCH_COUNT` at 0x28)
 and the bench fix of run R12, and clock-gates the L2 ways' word registers in
@@ -77,10 +79,20 @@ commits after `5836e00` add own checks that R19 did not run (the
 random-start gate simulation's refusal of kit latches, the checkers of the
 L2 and L1 one-page invalidations, of `RET_MISMATCH_COUNT` and of the
 walk-cache fill in `make gating-check`, `make gating-controls`,
-`make gating-equivalence`, seven more counter mutants and `make tags`); CI
-runs them.
+`make gating-equivalence`, seven more counter mutants and `make tags`) and
+change no input of the layout or of sign-off. Run R20 is `make signoff`
+from a clean checkout of `7ee0e90` with an empty build folder and nothing
+else on the machine, then `signoff run --release` on the same build:
+SIGNOFF PASS with 29 checks passed in the whole run (the record check
+among them) and in the release run, nothing open, and every own check
+passing, the new ones among them (counter mutants 22 of 22, gating check
+12 of 12 runs clean, gating controls 7 of 7, the gated `l2_tlb` equal to
+release 1.2's, census 2,348 hold cells, views 32 of 32)
+([excerpt](runs/r20_signoff_excerpt.txt), written by
+`scripts/signoff_excerpt.py`). Its figures equal R19's. CI runs the same
+own checks.
 
-| figure | release 1.2 (R13, R14) | step 0: release 1.3 RTL, release 1.1 flow (R15) | release 1.3 (R16, R17, R19) | target |
+| figure | release 1.2 (R13, R14) | step 0: release 1.3 RTL, release 1.1 flow (R15) | release 1.3 (R16, R17, R19, R20) | target |
 |---|---|---|---|---|
 | standard-cell power, workload run (clock, registers, logic) | 38.98 mW (6.11, 14.40, 18.47) | 38.59 mW (6.30, 14.33, 17.95) | 33.79 mW (6.49, 8.87, 18.43), -16.6% against release 1.0 | at most 36.45 mW |
 | hold cells (`make census`) | 3,169 | 2,681 | 2,348 | at most 3,000 |
@@ -102,7 +114,7 @@ Release 1.2's figures are sign-off's of R13 and R14 but the hold cells
 (census of the ECO layout rebuilt from tag `v1.2`) and the leakage, SLVT
 share and M7 share of release 1.1. R15's are the flow's own and sign-off's
 power check alone. Release 1.3's power, setup, hold, port skew, IR drop,
-latencies and throughput are sign-off's (R16's report; R17's and R19's equal);
+latencies and throughput are sign-off's (R16's report; R17's, R19's and R20's equal);
 its hold cells the census, its port hold `make port-budget`, its SLVT share
 `scripts/slvt_share.tcl`, its M7 share `make bus-plan`, its leakage and
 overflow the flow's (`figure 8_vt cell_leakage_slow_uw`, `figure 5_grt
@@ -303,7 +315,9 @@ Release 1.3, closed:
 - Sign-off: the whole run R16 with record and the release run R17, repeated
   by run R19 (whole run with record, own checks and release run) from a
   clean checkout of `5836e00` with an empty build folder. Release 1.3 is
-  tagged `v1.3` on `5836e00`, the commit of R19.
+  tagged `v1.3` on `5836e00`, the commit of R19. Run R20 (whole run, own
+  checks and release run) repeats it on `7ee0e90` with the own checks added
+  after the tag.
 - The RTL revision (step 0): the release 1.2 ECO's RTL and test patches in
   `rtl/`, `tb/`, `model/` and `tests/cases/` (commit `d2423ff`);
   `signoff lock` passes. `eco/return_count/` and the ECO's sign-off
