@@ -16,8 +16,11 @@ E7 ran on the rebuilt R10 layout; the E1-E6 row gives the worst of them, and
 each trial's figures are in its record. The clock-gating trials T9a to T16
 of release 1.3 ran from synthesis, in scratch checkouts or in the main
 one; the T9-16 row gives the worst of them. The slack and hold of R16 to
-R20 are sign-off's. R20 repeats R19 on a commit that adds own checks and
-changes no input of the layout or of sign-off.
+R21 are sign-off's. R20 repeats R19 on a commit that adds own checks and
+changes no input of the layout or of sign-off. R21 rebuilds tag ``v1.2``
+(release 1.1's layout and the ECO, whose setup was +20.8 ps), each step of
+its whole run on its own since the locked bench fails the tag's ``lock``
+item; its figures are those of the release 1.1 configuration.
 
 =====  ==========  ================  =========  =========  ==========  ========  =====  ==========  ===========================
 run    commit      stage reached     WNS (ps)   TNS (ps)   hold (ps)   overflow  DRC    area (um2)  record
@@ -56,4 +59,5 @@ R17    b8d06d1     release (whole)   +15.3      0          +3.3 (FF)   355      
 R18    5836e00     release           +15.3      0          +3.3 (FF)   355       0      12,142      `r18_release_excerpt.txt`
 R19    5836e00     release (whole)   +15.3      0          +3.3 (FF)   355       0      12,142      `r19_signoff_excerpt.txt`
 R20    7ee0e90     release (whole)   +15.3      0          +3.3 (FF)   355       0      12,142      `r20_signoff_excerpt.txt`
+R21    99fe1f9     tag v1.2 (whole)  +12.8      0          +0.9 (FF)   744       0      12,277      `r21_tag_rebuild.rst`
 =====  ==========  ================  =========  =========  ==========  ========  =====  ==========  ===========================

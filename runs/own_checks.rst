@@ -453,3 +453,9 @@ After tag v1.3
   ``l1_page_inv_checker``). Seen to fail on a scratch list: a comment-only
   patch "missed", a patch that does not apply and CG-3 named with the L1
   checker "error", "0 of 3 caught", exit 1.
+* ``scripts/tag_rebuild.sh`` (after tag ``v1.3``, run R21): its judgement of
+  a sign-off log (``--judge LOG``) on four logs cut from R21's release 1.1
+  sign-off run: the log itself passes (exit 0, ``lock is the only failed
+  check``); with ``failed: lock, drc``, with no summary line and with a
+  ``SIGNOFF PASS`` summary it fails (exit 1 each). A tag that the checkout
+  lacks stops it (exit 2).
