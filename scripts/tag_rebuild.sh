@@ -7,13 +7,18 @@
 #     scripts/tag_rebuild.sh TAG WORK_DIR [THREADS]
 #     scripts/tag_rebuild.sh --judge LOG     (judges one sign-off log alone)
 #
-# WORK_DIR must not exist; the checkout goes to WORK_DIR/src and its build
-# folder to WORK_DIR/build. The steps are those of the tag's `make signoff`:
-# GDS and views, the sign-off run, the own checks and the SLVT share, and
-# where the tag has the ECO (v1.2) the ECO's layout, its sign-off run and its
-# own checks. Each step's exit status is printed. The script passes when every
-# make step passes and every sign-off run ends with `lock` as its only failed
-# check; it fails otherwise, and when a sign-off run prints no summary line.
+# WORK_DIR must not exist. The checkout goes to WORK_DIR itself, with its
+# build folder in WORK_DIR/build, so WORK_DIR must stand where sign-off finds
+# the locked limits, as the project's own checkout does (beside it serves).
+# The first step is `signoff lock`: it must compare the files, and the script
+# stops with exit 1 when it compares nothing (LOCK N/A), since the runs after
+# it would then not show that lock is their only failure. The other steps
+# are those of the tag's `make signoff`: GDS and views, the sign-off run, the
+# own checks and the SLVT share, and where the tag has the ECO (v1.2) the
+# ECO's layout, its sign-off run and its own checks. Each step's exit status
+# is printed. The script passes when every make step passes and every
+# sign-off run ends with `lock` as its only failed check; it fails
+# otherwise, and when a sign-off run prints no summary line.
 # Run with no other sign-off run on the machine (memory).
 set -u
 
@@ -50,10 +55,9 @@ if [ -e "$work" ]; then
 fi
 git -C "$repo" rev-parse -q --verify "refs/tags/$tag" > /dev/null \
   || { echo "tag_rebuild: no tag $tag (make tags)" >&2; exit 2; }
+git clone -q "$repo" "$work" && git -C "$work" checkout -q "$tag" || exit 2
 mkdir -p "$work/build"
-git clone -q "$repo" "$work/src" && git -C "$work/src" checkout -q "$tag" || exit 2
-ln -s ../build "$work/src/build"
-cd "$work/src" || exit 2
+cd "$work" || exit 2
 echo "tag_rebuild: $tag at $(git log -1 --format=%h), build in $work/build, $threads threads"
 
 start=$(date +%s)
@@ -75,6 +79,17 @@ signoff_step() {
   judge "$log" || failed=1
   rm -f "$log"
 }
+
+# The lock compare: LOCK FAIL is expected on a tag, LOCK N/A means that
+# nothing was compared.
+lock_log=$(mktemp)
+step signoff lock 2>&1 | tee "$lock_log"
+if ! tail -n 1 "$lock_log" | grep -qE '^LOCK (PASS|FAIL)'; then
+  rm -f "$lock_log"
+  echo "tag_rebuild: FAIL sign-off's lock compare compared nothing from $work"
+  exit 1
+fi
+rm -f "$lock_log"
 
 make_step gds views
 signoff_step signoff/axbridge_tlb.toml build/signoff/axbridge_tlb
