@@ -84,7 +84,7 @@ signoff_step() {
 # nothing was compared.
 lock_log=$(mktemp)
 step signoff lock 2>&1 | tee "$lock_log"
-if ! tail -n 1 "$lock_log" | grep -qE '^LOCK (PASS|FAIL)'; then
+if ! grep -qE '^LOCK (PASS|FAIL)$' "$lock_log"; then
   rm -f "$lock_log"
   echo "tag_rebuild: FAIL sign-off's lock compare compared nothing from $work"
   exit 1
