@@ -20,7 +20,10 @@ R21 are sign-off's. R20 repeats R19 on a commit that adds own checks and
 changes no input of the layout or of sign-off. R21 rebuilds tag ``v1.2``
 (release 1.1's layout and the ECO, whose setup was +20.8 ps), each step of
 its whole run on its own since the locked bench fails the tag's ``lock``
-item; its figures are those of the release 1.1 configuration.
+item; its figures are those of the release 1.1 configuration. R22 and R23
+rebuild tag ``v1.1`` so; R22's sign-off run compared no locked files
+(``lock`` not applicable) and its SLVT step did not run, so R23 repeats it
+with the corrected script.
 
 =====  ==========  ================  =========  =========  ==========  ========  =====  ==========  ===========================
 run    commit      stage reached     WNS (ps)   TNS (ps)   hold (ps)   overflow  DRC    area (um2)  record
@@ -60,4 +63,6 @@ R18    5836e00     release           +15.3      0          +3.3 (FF)   355      
 R19    5836e00     release (whole)   +15.3      0          +3.3 (FF)   355       0      12,142      `r19_signoff_excerpt.txt`
 R20    7ee0e90     release (whole)   +15.3      0          +3.3 (FF)   355       0      12,142      `r20_signoff_excerpt.txt`
 R21    99fe1f9     tag v1.2 (whole)  +12.8      0          +0.9 (FF)   744       0      12,277      `r21_tag_rebuild.rst`
+R22    a5d4379     tag v1.1 (whole)  +12.8      0          +0.9 (FF)   744       0      12,277      `r21_tag_rebuild.rst`
+R23    a5d4379     tag v1.1 (whole)  +12.8      0          +0.9 (FF)   744       0      12,277      `r23_tag_rebuild_excerpt.txt`
 =====  ==========  ================  =========  =========  ==========  ========  =====  ==========  ===========================

@@ -459,3 +459,9 @@ After tag v1.3
   check``); with ``failed: lock, drc``, with no summary line and with a
   ``SIGNOFF PASS`` summary it fails (exit 1 each). A tag that the checkout
   lacks stops it (exit 2).
+  R22's own sign-off log, ``SIGNOFF PASS`` with ``lock`` not applicable,
+  fails the judgement too (exit 1). Its lock gate (after run R22): a
+  checkout of tag ``v1.1`` under ``/tmp``, where sign-off finds no locked
+  limits (``LOCK N/A``), stops it with exit 1 before any build; its first
+  version also stopped a checkout whose compare had run (``LOCK FAIL``) and
+  was corrected in ``252a685``, after which that checkout went on (run R23).

@@ -12,9 +12,10 @@ bus, and an APB slave on its own clock. It is one flat ASAP7 block at
 **Status: release 1.3 is signed off (runs R16 to R19) and tagged `v1.3` on
 `5836e00`, the commit of run R19. Run R20 repeats the whole and the release
 run on `7ee0e90`, which adds own checks: SIGNOFF PASS in both, every own
-check passing, figures equal to R19's. Run R21 rebuilds tag `v1.2`
-(releases 1.1 and 1.2) from a clean checkout: every step passes but the
-sign-off `lock` item, which the present locked bench fails on the tag.**
+check passing, figures equal to R19's. Runs R21 and R23 rebuild tags
+`v1.2` (releases 1.1 and 1.2) and `v1.1` from clean checkouts: every step
+passes but the sign-off `lock` item, which the present locked bench fails
+on the tags.**
 Release 1.3 is a new RTL
 revision: it takes in the release 1.2 ECO (`RET_MISMATCH_COUNT` at 0x28)
 and the bench fix of run R12, and clock-gates the L2 ways' word registers in
@@ -132,11 +133,13 @@ them). The locked bench is now release 1.2's, so the sign-off `lock` item of
 those tags fails: tag `v1.1` and `v1.0` hold release 1.1's bench and `v1.2`
 the release 1.1 bench beside the ECO's test patch. A tag's `make signoff`
 stops at that item, so `scripts/tag_rebuild.sh TAG WORK_DIR [THREADS]`
-rebuilds a tag in a clean checkout under `WORK_DIR` and runs each step of
-the tag's `make signoff` on its own: GDS and views, the sign-off run, the
-own checks and, in `v1.2`, the ECO's layout, sign-off run and own checks.
-It passes when every step passes and each sign-off run fails on `lock`
-alone.
+rebuilds a tag in a clean checkout in `WORK_DIR` and runs each step of the
+tag's `make signoff` on its own: GDS and views, the sign-off run, the own
+checks and, in `v1.2`, the ECO's layout, sign-off run and own checks. It
+passes when every step passes and each sign-off run fails on `lock` alone.
+Its first step is `signoff lock`, and it stops when that compares nothing:
+`WORK_DIR` must stand where sign-off finds the locked limits, as the
+project's own checkout does (a folder beside it serves).
 
 Run R21 rebuilt tag `v1.2` so, from a clean checkout with an empty build
 folder (3 h 22 min at 8 threads; [runs/r21_tag_rebuild.rst](runs/r21_tag_rebuild.rst),
@@ -147,8 +150,23 @@ pass, every own check passes, and the figures equal R10's and R13's
 (setup +12.8 and +20.8 ps at SS, hold +0.9 ps at FF, census 3,169 hold
 cells, ECO 218 cells added). Tag `v1.2` builds release 1.1's layout from
 the same RTL, constraints, flow and sign-off configuration as tag `v1.1`.
-Its ECO picture, redrawn from an earlier rebuild of the tag, is the one
-below.
+
+Run R23 rebuilt tag `v1.1` with the script (commit `252a685`; 101 min at 8
+threads; [runs/r21_tag_rebuild.rst](runs/r21_tag_rebuild.rst),
+[excerpt](runs/r23_tag_rebuild_excerpt.txt)): `signoff lock` compared the
+files (`LOCK FAIL`, the four bench and model files), sign-off failed on
+`lock` alone with 28 checks passed and its `record` item 22 of 22, every
+own check passed (census 3,169 hold cells, SLVT share 4.0%, views 32 of
+32), and the figures equal R10's (setup +12.8 ps at SS, hold +0.9 ps at
+FF, 192.05 mW). Run R22 before it, with the script of `bb28fbe`, checked
+the tag out where sign-off found no locked limits: its sign-off run gave
+SIGNOFF PASS with `lock` not applicable, which the script's judgement
+failed, and its SLVT step did not run because the script was edited while
+it ran. The script now checks out in `WORK_DIR` itself and stops when the
+lock compare compares nothing.
+
+The ECO picture of tag `v1.2`, redrawn from an earlier rebuild of the tag,
+is the one below.
 
 ## Release 1.2: the ECO return_count
 
@@ -446,7 +464,9 @@ Release 1.3, closed:
   of release 1.2 fails on the tag as expected; sign-off's record item
   passed in both configurations. `scripts/tag_rebuild.sh` runs those steps
   for any tag (after tag `v1.3`,
-  [runs/r21_tag_rebuild.rst](runs/r21_tag_rebuild.rst)).
+  [runs/r21_tag_rebuild.rst](runs/r21_tag_rebuild.rst)); run R23 rebuilt
+  tag `v1.1` with it, with the same result (lock compared, 28 passed,
+  record 22 of 22, every own check passing).
 
 Release 1.3, open:
 
@@ -633,7 +653,7 @@ The test command, which CI runs, is
 | `make signoff` | everything from a clean checkout, the whole sign-off run and the own checks (`SIGNOFF_ARGS=--record` records `runs/signoff.csv`) |
 | `make model` | the protocol models (not in CI) |
 | `make tags` | the release tags of `runs/release_tags.txt` that the checkout lacks |
-| `scripts/tag_rebuild.sh TAG WORK_DIR [THREADS]` | an earlier release rebuilt from its tag in a clean checkout, each step of its `make signoff` on its own (about 2 to 3.5 hours; not in CI) |
+| `scripts/tag_rebuild.sh TAG WORK_DIR [THREADS]` | an earlier release rebuilt from its tag in a clean checkout, each step of its `make signoff` on its own (about 1.7 hours for `v1.1` and 3.4 for `v1.2` at 8 threads; not in CI) |
 | `make gating-check` | the twelve bench runs with the checkers of the L2 gated registers, of the one-page invalidation, of `RET_MISMATCH_COUNT`, of the walk-cache fill and of the L1 one-page invalidation bound in (CI, `make signoff`) |
 | `make gating-equivalence` | the gated `l2_tlb` proved against release 1.2's at its ports and the macro pins that the macros act on, with three controls that must differ (CI, `make signoff`) |
 | `make gating-controls` | the gating check on copies of the tree with one fault each, every copy to fail with the named checker's errors (CI, `make signoff`) |
