@@ -206,7 +206,9 @@ ports              while the core domain is in reset        after it
                    nothing. One already crossing when the   registers hold their reset values until they
                    reset starts completes normally or with  are written.
                    ``apb_pslverr``, and in the second case
-                   was not performed.
+                   was not performed, except that an
+                   ``ARRAY_CMD`` write may already have
+                   written its macro word.
 =================  =======================================  ===============================================
 
 While ``rst_n`` is asserted the walker must discard its outstanding requests

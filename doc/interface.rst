@@ -212,7 +212,8 @@ signal         dir  width  meaning
 =============  ===  =====  ================================================
 ``clk``        in   1      core clock, 833.33 ps
 ``rst_n``      in   1      core reset, active low, synchronous to ``clk``
-``pclk``       in   1      APB clock, 10 ns, asynchronous to ``clk``
+``pclk``       in   1      APB clock, 10 ns, asynchronous to ``clk``. It
+                           may stop between APB accesses.
 ``presetn``    in   1      APB reset, active low, synchronous to ``pclk``
 ``scan_en``    in   1      scan shift enable; 0 in functional mode
 ``scan_in``    in   16     scan chain inputs
@@ -246,6 +247,8 @@ The walk ends with:
 * ``WALK_ERROR`` when ``ptw_resp_error`` is high, or when a present non-leaf
   entry points at a table at or above 2^48 (``ADDR[51:48]`` not zero);
 * ``NOT_PRESENT`` when an entry read without error has P = 0;
+* otherwise a leaf of 4 KB, 2 MB or 1 GB. The physical address is the frame
+  with the virtual address's offset within the page.
 
 Only ``ptw_resp_error`` is logged (``ERR_LOG`` source 5).
 
@@ -255,8 +258,6 @@ the PML4, PDPT and PD entries that walks read, four ways a set, so after an
 invalidation four entries of one set stay until a fifth replaces one. Two
 separate walks of one page, such as after a ``RETRY`` burst, may fill two
 L2 ways with the same translation.
-* otherwise a leaf of 4 KB, 2 MB or 1 GB. The physical address is the frame
-  with the virtual address's offset within the page.
 
 Attributes of the translation:
 
@@ -295,7 +296,8 @@ Caching rules seen at the ports:
 
 * A leaf with A = 0 is never cached. A request that meets it gets ``ASSIST``.
   A walk whose result gives any of its waiting requests ``ASSIST`` (a
-  ``STORE`` waiting on a leaf with D = 0, say) fills nothing.
+  ``STORE`` waiting on a leaf with D = 0, say) fills neither the L1 nor the
+  L2.
 * A ``STORE`` that finds a cached translation with D = 0 gets ``ASSIST``, and
   that page is removed from every level of caching, so the core's replay,
   after it has set D, walks again and sees the new entry. A request presented
@@ -354,13 +356,14 @@ Ordering where requests meet
   performed before its locked read. A ``STORE`` or ``SS_PUSH`` accepted before
   the token may still be waiting for its translation (it answered ``MISS``),
   so ``dc_drain_req`` stays low until every such store has completed on
-  ``agu_cpl_``. The core places a completed store in its store buffer before
-  ``dc_drain_req`` can rise, which is the cycle after the completion at the
-  earliest. Once the token's translation and checks are done and every
-  older store has completed, ``dc_drain_req`` rises within 30 cycles.
-  Younger stores never hold it. Stores issued after the token may be
-  translated while it is in progress; their order against the token's write
-  is the data cache's.
+  ``agu_cpl_``. A ``STORE`` or ``SS_PUSH`` presented in the same cycle as the
+  token, on any port, counts as accepted before it. The core places a
+  completed store in its store buffer before ``dc_drain_req`` can rise, which
+  is the cycle after the completion at the earliest. Once the token's
+  translation and checks are done and every older store has completed,
+  ``dc_drain_req`` rises within 30 cycles. Younger stores never hold it.
+  Stores issued after the token may be translated while it is in progress;
+  their order against the token's write is the data cache's.
 * **Return check.** Independent of every other port.
 
 Resets
@@ -398,7 +401,8 @@ cycles each way. A reset of the APB domain alone changes no register and no
 translation. While the core domain is in reset, an APB access completes with
 ``pslverr`` high and changes nothing. An access already crossing when the
 core reset starts completes either normally or with ``pslverr``, and one that
-completes with ``pslverr`` was not performed. Every register write is
+completes with ``pslverr`` was not performed, except that an ``ARRAY_CMD``
+write may already have written its macro word. Every register write is
 idempotent, and after the reset the registers hold their reset values. An
 access that reaches the core domain after its reset has ended is performed
 normally.
@@ -435,10 +439,12 @@ offset  name                type  reset       fields
 0x28    RET_MISMATCH_COUNT  RW    0x00000000  15:0 count; any write clears it
 ======  ==================  ====  ==========  ========================================
 
-* ``CTRL.L2_EN`` = 0: the L2 TLB is neither read nor written; every L1 miss
-  walks. ``CTRL.WC_EN`` = 0: the walk cache is neither read nor written.
-  ``CTRL.RET_EN`` = 0: ``dc_ret_result_mismatch`` is 0. A change of
-  ``L2_EN`` or ``WC_EN`` acts as an invalidation of every entry.
+* While ``CTRL.L2_EN`` is 0 no lookup reads the L2 TLB and nothing fills it,
+  so every L1 miss walks. Invalidations still run their L2 part, and
+  ``STATUS.SWEEP_BUSY`` shows their sweeps. ``CTRL.WC_EN`` = 0: the walk cache
+  is neither read nor written. ``CTRL.RET_EN`` = 0: ``dc_ret_result_mismatch``
+  is 0. A change of ``L2_EN`` or ``WC_EN`` acts as an invalidation of every
+  entry.
 * ``STATUS.SWEEP_BUSY`` is 1 while an invalidate-all sweep runs.
 * ``ERR_LOG`` records the first error after it was cleared. ``SOURCE``: 1 L2
   tag parity, 2 L2 data parity, 3 walk-cache tag parity, 4 walk-cache data
@@ -476,8 +482,9 @@ Each 64-bit word carries odd parity in bit 63 over bits 62:0, so an all-zero
 or all-one word reads as an error. A parity error in either word of a way
 reads as a miss of that way, clears the way's entry and is logged. The L2 tag
 word is checked on every lookup, and the L2 data word only where its tag word
-is valid with good parity, because the sweep writes tag words alone. Walk-cache
-words are checked only where the way's valid flop is set.
+is valid with good parity. Walk-cache words are checked only where the way's
+valid flop is set. A sweep writes the invalid word, 0x8000000000000000, to
+both the tag and the data word of every L2 way in every set.
 
 L2 tag word (256 sets, set = VPN[7:0], VPN = vaddr[47:12]):
 

@@ -92,6 +92,11 @@ takes the fill's data on a match, and a fill whose VPN is already present
 updates that entry. At most one L1 entry ever matches a VPN, and the RTL
 asserts it.
 
+The L1 fill port goes to a walk result first. An L2 hit whose result arrives
+in a cycle in which a walk result waits for its L1 fill is not filled into the
+L1, and its waiters complete as usual. This keeps a stream of L2 hits from
+holding up the next walk, which starts only after the previous walk's fills.
+
 Three translations a cycle are sustained while all three ports hit. The
 testbench measures this in its workload run.
 
@@ -100,12 +105,15 @@ Miss queue and completions
 
 Each ``MISS`` takes a miss-queue entry of its own, holding one waiter (port,
 tag, type and the page offset). Up to three entries are allocated a cycle, in
-port order, and a request that finds no free entry answers ``RETRY``.
+port order, and a request that finds no free entry answers ``RETRY``. A token
+that hits the L1 answers ``MISS`` but takes no entry, because its translation
+goes straight to the token sequencer.
 
 Entries of one VPN share the L2 lookup or walk of the first of them, the
 primary entry, and take its result. A request may join a primary entry only if
 its lookup or walk is not marked no-fill (see `Invalidation`_). The miss queue
-sends one L2 request a cycle.
+sends one L2 request a cycle, and L2 lookups of other entries go on while a
+walk runs.
 
 One completion leaves a cycle. The arbiter chooses among the entries whose
 result is ready and the token sequencer, oldest first by allocation. The
@@ -142,11 +150,14 @@ The L1 entry and the L2 data word keep W, SS, D and A. The walk-cache data word
 keeps the AND of W down to its level, so a walk that starts from the walk
 cache still forms W and SS over all levels.
 
-Upper-level entries read over the link fill the walk cache, unless an
-invalidation came during the walk or ``CTRL.WC_EN`` is 0. A walk that ends
-with ``NOT_PRESENT`` or ``WALK_ERROR`` fills nothing, and neither does a leaf
-that gives any of its waiters ``ASSIST`` (A = 0, or D = 0 with a ``STORE``
-waiting).
+Each present upper-level entry read over the link fills the walk cache as it
+returns, whatever the walk ends with, unless ``CTRL.WC_EN`` is 0 or an
+invalidation other than an ``ASSIST`` removal came during the walk. The entry
+that ends a walk with a fault (P = 0, ``ADDR[51:48]`` not zero, or a walker
+error) is never filled. A walk that ends with ``NOT_PRESENT`` or
+``WALK_ERROR``, or whose leaf gives any of its waiters ``ASSIST`` (D = 0 with
+a ``STORE`` waiting, say), fills neither the L1 nor the L2. The same holds
+for a leaf with A = 0 whose waiters all fault ahead of ``ASSIST``.
 
 Token update
 ~~~~~~~~~~~~
@@ -206,8 +217,6 @@ read as errors. Parity is checked beside the macros in the read cycle:
 
 * The tag words of all ways are checked whenever their set is read.
 * The data word is checked only where its tag word is valid with good parity.
-  The sweep after reset writes tag words only, so stale data words would
-  otherwise log errors on each lookup.
 * In the walk cache, both words are checked only where the valid flop is set.
 
 A parity error reads as a miss of that way, writes an invalid tag word (or
@@ -231,8 +240,13 @@ that gave ``ASSIST`` (below). Let it be presented in cycle i.
 * i+1: the L1 clears the matching entries, comparing each entry's VPN above
   its page size, so all pieces of a large page go. Invalidate-all, root
   change and enable change clear all valid bits. The walk-cache valid bits
-  are cleared. All L2 lookups and walks in flight are marked no-fill, with the
-  miss-queue entries that wait on it, and new L2 lookups are held.
+  are cleared, except by the removal of a page that gave ``ASSIST``, which
+  neither clears the walk cache nor stops walks in flight from filling it.
+  All L2 lookups and walks in flight are marked no-fill, with the miss-queue
+  entries that wait on it, and new L2 lookups are held. An entry whose L2
+  lookup has missed and whose walk has not started is not in flight. It is
+  not marked, its walk reads the tables after the invalidation, and later
+  requests may share it.
 * from i+2: the L2 part runs on the macro port at first priority, as a
   one-page invalidation or as a sweep.
 
@@ -241,7 +255,8 @@ allows. Requests presented from i+1 on search a cleared L1.
 
 Marked lookups and walks still complete their waiters, with the old
 translation if they read it before cycle i+1, but they write nothing into the
-L1, L2 or walk cache. A fill in the cycle that the marks are set is dropped,
+L1 or L2, and nothing into the walk cache unless the marks came from an
+``ASSIST`` removal. A fill in the cycle that the marks are set is dropped,
 so an invalidation wins over a fill in the same cycle.
 
 No sharing of a marked result
@@ -269,14 +284,15 @@ The invalidation becomes a full sweep when any of these holds:
 * the sticky split flag is set
 
 The split flag is set by any L2 fill of a piece of a 2 MB or 1 GB page and is
-cleared when a sweep completes. A sweep writes an invalid tag word to all
-ways of one set a cycle, 256 cycles in all, and holds L2 lookups until it ends.
-An invalidation that arrives during a sweep clears the L1 and sets its marks,
-but does not restart the sweep, because nothing can fill the L2 while lookups
-are held and walks in flight are marked.
+cleared when a sweep completes. A sweep writes the invalid word into both the
+tag and the data macro of all ways of one set a cycle, 256 cycles in all, and
+holds L2 lookups until it ends. An invalidation that arrives during a sweep
+clears the L1 and sets its marks, but does not restart the sweep, because
+nothing can fill the L2 while lookups are held and walks in flight are marked.
 
-While ``CTRL.L2_EN`` is 0 the L2 is neither read nor written, so a one-page
-invalidation clears only the L1 and the walk cache.
+While ``CTRL.L2_EN`` is 0 no lookup reads the L2 and nothing fills it.
+Invalidations still run their L2 part, as one-page invalidations or sweeps,
+and ``STATUS.SWEEP_BUSY`` shows their sweeps.
 
 ASSIST from a cached translation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -289,6 +305,10 @@ with the same marks, hold and widening:
   hit vector, and the L2 part starts in t+2.
 * On an L2 hit, the result fills nothing, and the way found by the hit gets an
   invalid tag word before the completion is sent.
+
+Unlike other invalidations, the removal neither clears the walk cache nor stops
+walks in flight from filling it. The core changes only the leaf's D bit before
+the replay, so the upper-level entries stay valid.
 
 A request presented in the cycle of the ``ASSIST`` response or completion, or
 later, never finds the old entry in the L1 or L2. The core's replay, after it
@@ -303,7 +323,8 @@ section "Permission and fault priority". They are applied in three places:
 
 * The port copies of ``permission_check`` in t+2 check translations found in
   the L1. A cached translation never carries ``NOT_PRESENT`` or
-  ``WALK_ERROR``, because a walk that ends with either fills nothing.
+  ``WALK_ERROR``, because a walk that ends with either fills neither the L1
+  nor the L2.
 * The completion-stage copy checks L2 and walk results for each waiter with
   its type.
 * The token sequencer adds ``ALIGN`` after the permission check and
