@@ -10,8 +10,8 @@ MUTANTS_MK_INCLUDED := 1
 mutant-proofs:
 	tools/mutants/prove.sh tests/cases/mutants/proofs.txt
 
-# GATED L2 AGAINST RELEASE 1.2
-# The gated l2_tlb against release 1.2's, with the clock gates modelled as
+# GATED L2 AGAINST ITS UNGATED FORM
+# The gated l2_tlb against its ungated form, with the clock gates modelled as
 # enables, at the macro pins that the macros act on; and the controls of
 # tests/cases/equivalence/proofs.txt, which must be reported as different.
 .PHONY: gating-equivalence

@@ -2,12 +2,18 @@ ifndef SIM_MK_INCLUDED
 SIM_MK_INCLUDED := 1
 
 # SIMULATION
-# Poppy runs the bench on the RTL, the four-state reset check and the scan
-# shift through every chain of the routed netlist.
-.PHONY: bench check-reset check-scan
+# Poppy runs the bench and the directed tests on the RTL, the four-state reset
+# check and the scan shift through every chain of the routed netlist.
+.PHONY: bench directed check-reset check-scan
 
 bench:
-	tools/sim/run_bench.sh
+	tools/sim/run_bench.sh; bench_status=$$?; \
+	  tools/sim/run_directed.sh; directed_status=$$?; \
+	  [ $$bench_status -eq 0 ] && [ $$directed_status -eq 0 ]
+
+# The directed tests of tb/directed_tb.sv alone
+directed:
+	tools/sim/run_directed.sh
 
 # The patched design of an ECO is checked with its own design file and bench,
 # as in make check-reset RESET_DESIGN=... RESET_BENCH=... RESET_DIR=...
