@@ -86,10 +86,11 @@ ci-equivalence: ci-flow
 ci-gatesim-starts: ci-flow
 	$(MAKE) gatesim-starts NETLIST=$(PNR_DIR)/6_final.v
 
-# The counter mutants, the gating check and the gated L2's proof against
-# release 1.2 follow the function checks, so that they do not share the cores.
+# The directed tests, the counter mutants, the gating check and the gated
+# L2's proof against its ungated form follow the function checks, so that
+# they do not share the cores.
 ci-counter-mutants: ci-function
-	$(MAKE) counter-mutants gating-check gating-controls gating-equivalence
+	$(MAKE) directed counter-mutants gating-check gating-controls gating-equivalence
 
 # SIGN-OFF
 # Every stage from a clean checkout to GDS and views, then the whole sign-off
@@ -98,7 +99,7 @@ signoff: gds views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(CI_OUT)/$(TOP)
 	$(MAKE) check-floorplan check-clock equivalence check-scan check-reset bus-plan port-budget check-views census
 	tclsh scripts/slvt_share.tcl $(PNR_DIR)/6_final.v
-	$(MAKE) counter-mutants gating-check gating-controls gating-equivalence
+	$(MAKE) directed counter-mutants gating-check gating-controls gating-equivalence
 	$(MAKE) gatesim-starts
 	$(MAKE) gatesim-starts NETLIST=$(PNR_DIR)/6_final.v
 
