@@ -142,6 +142,7 @@ module apb_bridge (
   logic request_seen;
   logic core_busy;
   logic core_cancel;
+  logic ack_raise;
 
   sync_bit #(.RESET_VALUE(1'b1)) u_request_sync (
     .clk (clk),
@@ -155,6 +156,8 @@ module apb_bridge (
   assign cfg_req_addr = request_addr;
   assign cfg_req_wdata = request_wdata;
 
+  assign ack_raise = core_ready & core_busy & cfg_resp_valid & ~core_cancel & request_seen;
+
   // A request still high when the core domain leaves reset was started before
   // the reset. It is never performed: core_ready stays low until the request
   // is seen low, and the pclk side fails the access on seeing that.
@@ -164,8 +167,6 @@ module apb_bridge (
       core_busy <= 1'b0;
       core_cancel <= 1'b0;
       core_ack <= 1'b0;
-      core_rdata <= '0;
-      core_err <= 1'b0;
     end else if (!core_ready) begin
       if (!request_seen) begin
         core_ready <= 1'b1;
@@ -184,16 +185,25 @@ module apb_bridge (
 
       if (core_busy && cfg_resp_valid) begin
         core_busy <= 1'b0;
-        if (!core_cancel && request_seen) begin
+        if (ack_raise) begin
           core_ack <= 1'b1;
-          core_rdata <= cfg_resp_rdata;
-          core_err <= cfg_resp_err;
         end
       end
 
       if (core_ack && !request_seen) begin
         core_ack <= 1'b0;
       end
+    end
+  end
+
+  // The response word is written only as the acknowledge rises, and a core
+  // reset leaves it alone. An acknowledge already crossing when the reset
+  // clears core_ack can still be seen in pclk, and the word it is sampled
+  // with must then be the one it was raised with.
+  always_ff @(posedge clk) begin
+    if (!rst && ack_raise) begin
+      core_rdata <= cfg_resp_rdata;
+      core_err <= cfg_resp_err;
     end
   end
 

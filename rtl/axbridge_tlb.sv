@@ -148,6 +148,7 @@ module axbridge_tlb #(
   logic        ctrl_ret_en;
   logic        sweep_busy;
   logic        l2_err_valid;
+  logic [3:0]  l2_err_count;
   logic [3:0]  l2_err_source;
   logic [3:0]  l2_err_way;
   logic [7:0]  l2_err_set;
@@ -207,6 +208,7 @@ module axbridge_tlb #(
     .ctrl_ret_en    (ctrl_ret_en),
     .sweep_busy     (sweep_busy),
     .l2_err_valid   (l2_err_valid),
+    .l2_err_count   (l2_err_count),
     .l2_err_source  (l2_err_source),
     .l2_err_way     (l2_err_way),
     .l2_err_set     (l2_err_set),
@@ -415,7 +417,6 @@ module axbridge_tlb #(
   logic        l2_result_ss;
   logic        l2_result_d;
   logic        l2_result_a;
-  logic [3:0]  l2_result_victim;
   logic        l2_fill_valid;
   logic [35:0] l2_fill_vpn;
   logic [39:0] l2_fill_ppn;
@@ -424,7 +425,6 @@ module axbridge_tlb #(
   logic        l2_fill_ss;
   logic        l2_fill_d;
   logic        l2_fill_a;
-  logic [3:0]  l2_fill_way;
   logic        l2_fill_ready;
   logic        walk_req_valid;
   logic [35:0] walk_req_vpn;
@@ -485,7 +485,6 @@ module axbridge_tlb #(
     .l2_result_ss           (l2_result_ss),
     .l2_result_d            (l2_result_d),
     .l2_result_a            (l2_result_a),
-    .l2_result_victim       (l2_result_victim),
     .l2_fill_valid          (l2_fill_valid),
     .l2_fill_vpn            (l2_fill_vpn),
     .l2_fill_ppn            (l2_fill_ppn),
@@ -494,7 +493,6 @@ module axbridge_tlb #(
     .l2_fill_ss             (l2_fill_ss),
     .l2_fill_d              (l2_fill_d),
     .l2_fill_a              (l2_fill_a),
-    .l2_fill_way            (l2_fill_way),
     .l2_fill_ready          (l2_fill_ready),
     .l1_fill_valid          (l1_fill_valid),
     .l1_fill_vpn            (l1_fill_vpn),
@@ -585,7 +583,6 @@ module axbridge_tlb #(
     .result_ss     (l2_result_ss),
     .result_d      (l2_result_d),
     .result_a      (l2_result_a),
-    .result_victim (l2_result_victim),
     .fill_valid    (l2_fill_valid),
     .fill_vpn      (l2_fill_vpn),
     .fill_ppn      (l2_fill_ppn),
@@ -594,7 +591,6 @@ module axbridge_tlb #(
     .fill_ss       (l2_fill_ss),
     .fill_d        (l2_fill_d),
     .fill_a        (l2_fill_a),
-    .fill_way      (l2_fill_way),
     .fill_ready    (l2_fill_ready),
     .arr_valid     (l2_arr_valid),
     .arr_write     (l2_arr_write),
@@ -604,6 +600,7 @@ module axbridge_tlb #(
     .arr_done      (l2_arr_done),
     .arr_rdata     (l2_arr_rdata),
     .err_valid     (l2_err_valid),
+    .err_count     (l2_err_count),
     .err_source    (l2_err_source),
     .err_way       (l2_err_way),
     .err_set       (l2_err_set)

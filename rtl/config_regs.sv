@@ -19,6 +19,7 @@ module config_regs (
   input  logic        sweep_busy,
 
   input  logic        l2_err_valid,
+  input  logic [3:0]  l2_err_count,       // bad words found by one lookup
   input  logic [3:0]  l2_err_source,
   input  logic [3:0]  l2_err_way,
   input  logic [7:0]  l2_err_set,
@@ -90,8 +91,9 @@ module config_regs (
   assign log_clear = write_access & (word == ERR_LOG) & cfg_req_wdata[0];
   assign log_open = ~log_valid | log_clear;
 
-  // Two errors in one cycle on an empty log: the L2 error is recorded and the
-  // walk-cache error counts as the further error that sets OVERFLOW.
+  // Two errors in one cycle on an empty log, from the L2 and the walk cache
+  // or several bad L2 words of one lookup: the first L2 error is recorded and
+  // the others count as further errors that set OVERFLOW.
   always_ff @(posedge clk) begin
     if (rst) begin
       log_valid <= 1'b0;
@@ -113,7 +115,7 @@ module config_regs (
         log_source <= l2_err_source;
         log_way <= l2_err_way;
         log_set <= l2_err_set;
-        log_overflow <= wc_err_valid;
+        log_overflow <= wc_err_valid | (l2_err_count > 4'd1);
       end else if (log_open && wc_err_valid) begin
         log_valid <= 1'b1;
         log_source <= wc_err_source;
@@ -131,7 +133,7 @@ module config_regs (
   logic [16:0] error_count_next;
 
   assign error_count_base = (write_access && word == ERR_COUNT) ? 17'd0 : {1'b0, error_count};
-  assign error_count_next = error_count_base + 17'(l2_err_valid) + 17'(wc_err_valid);
+  assign error_count_next = error_count_base + (l2_err_valid ? 17'(l2_err_count) : 17'd0) + 17'(wc_err_valid);
 
   always_ff @(posedge clk) begin
     if (rst) begin

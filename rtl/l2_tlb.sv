@@ -27,7 +27,6 @@ module l2_tlb (
   output logic        result_ss,
   output logic        result_d,
   output logic        result_a,
-  output logic [3:0]  result_victim,
 
   // FILL
   input  logic        fill_valid,
@@ -38,7 +37,6 @@ module l2_tlb (
   input  logic        fill_ss,
   input  logic        fill_d,
   input  logic        fill_a,
-  input  logic [3:0]  fill_way,
   output logic        fill_ready,
 
   // ARRAY TEST ACCESS
@@ -52,6 +50,7 @@ module l2_tlb (
 
   // PARITY ERRORS
   output logic        err_valid,
+  output logic [3:0]  err_count,
   output logic [3:0]  err_source,
   output logic [3:0]  err_way,
   output logic [7:0]  err_set
@@ -64,6 +63,7 @@ module l2_tlb (
   localparam logic [2:0] OP_PAGE_READ = 3'd2;
   localparam logic [2:0] OP_ARR_READ  = 3'd3;
   localparam logic [2:0] OP_ARR_WRITE = 3'd4;
+  localparam logic [2:0] OP_FILL_READ = 3'd5;
 
   // Bits 62:0 zero, odd parity in bit 63
   localparam logic [63:0] INVALID_WORD = {1'b1, 63'd0};
@@ -147,9 +147,48 @@ module l2_tlb (
   logic            scrub_pending;
   logic [7:0]      scrub_set;
   logic [WAYS-1:0] scrub_ways;
-  logic            scrub_request;
-  logic [7:0]      scrub_request_set;
-  logic [WAYS-1:0] scrub_request_ways;
+
+  // FILL BUFFER
+  // A fill is taken from the miss queue in one cycle and held here. Its set
+  // is read again just before the write and the way is chosen from that
+  // read, so that fills of one set whose lookups overlapped still go to
+  // different invalid ways. A macro write issued while that read is in
+  // flight makes it stale, and the set is read again. An invalidation drops
+  // a held fill, as it marks a walk in flight no-fill.
+  logic        fill_pending;
+  logic        fill_reading;      // set read issued, write not yet issued
+  logic        fill_way_valid;    // way chosen from a current read of the set
+  logic        fill_stale;
+  logic        fill_from_pointer;
+  logic [3:0]  fill_way;
+  logic [35:0] fill_held_vpn;
+  logic [39:0] fill_held_ppn;
+  logic [1:0]  fill_held_size;
+  logic        fill_held_w;
+  logic        fill_held_ss;
+  logic        fill_held_d;
+  logic        fill_held_a;
+  logic        fill_accept;
+  logic        fill_read_in_flight;
+  logic        fill_read_request;
+  logic        fill_read_done;
+  logic        fill_overtaken;
+
+  assign fill_ready = ~fill_pending & ~inv_valid;
+  assign fill_accept = fill_valid & fill_ready;
+  assign fill_read_request = fill_pending & ~fill_reading & ~fill_read_in_flight;
+
+  always_ff @(posedge clk) begin
+    if (fill_accept) begin
+      fill_held_vpn <= fill_vpn;
+      fill_held_ppn <= fill_ppn;
+      fill_held_size <= fill_size;
+      fill_held_w <= fill_w;
+      fill_held_ss <= fill_ss;
+      fill_held_d <= fill_d;
+      fill_held_a <= fill_a;
+    end
+  end
 
   // MACRO PORT ARBITER
   // Order: sweep, one-page invalidation, scrub, fill, array access, lookup.
@@ -158,10 +197,12 @@ module l2_tlb (
   logic use_page_read;
   logic use_page_write;
   logic use_scrub;
-  logic use_fill;
+  logic use_fill_read;
+  logic use_fill_write;
   logic use_arr;
   logic use_lookup;
   logic arr_taken;
+  logic port_for_fill;
 
   assign hold_lookups = inv_pending | page_busy | sweep_active;
 
@@ -169,13 +210,15 @@ module l2_tlb (
   assign use_page_read = page_start;
   assign use_page_write = page_write & ~sweep_active;
   assign use_scrub = scrub_pending & ~use_sweep & ~use_page_read & ~use_page_write;
-  assign use_fill = fill_valid & ~inv_valid & ~use_sweep & ~use_page_read & ~use_page_write & ~scrub_pending;
+  assign port_for_fill = ~inv_valid & ~use_sweep & ~use_page_read & ~use_page_write & ~scrub_pending;
+  assign use_fill_write = fill_way_valid & port_for_fill;
+  assign use_fill_read = fill_read_request & port_for_fill;
   assign use_arr = arr_valid & ~arr_taken & ~use_sweep & ~use_page_read & ~use_page_write
-                 & ~scrub_pending & ~fill_valid;
+                 & ~scrub_pending & ~fill_way_valid & ~fill_read_request;
 
-  assign lookup_ready = ~hold_lookups & ~page_write & ~scrub_pending & ~fill_valid & ~(arr_valid & ~arr_taken);
+  assign lookup_ready = ~hold_lookups & ~page_write & ~scrub_pending & ~fill_way_valid & ~fill_read_request
+                      & ~(arr_valid & ~arr_taken);
   assign use_lookup = lookup_valid & lookup_ready;
-  assign fill_ready = use_fill;
 
   // Array access is taken once and waits for its request to drop
   always_ff @(posedge clk) begin
@@ -194,8 +237,8 @@ module l2_tlb (
   logic [62:0] fill_tag_fields;
   logic [62:0] fill_data_fields;
 
-  assign fill_tag_fields = {32'd0, fill_size, 1'b1, fill_vpn[35:8]};
-  assign fill_data_fields = {19'd0, fill_a, fill_d, fill_ss, fill_w, fill_ppn};
+  assign fill_tag_fields = {32'd0, fill_held_size, 1'b1, fill_held_vpn[35:8]};
+  assign fill_data_fields = {19'd0, fill_held_a, fill_held_d, fill_held_ss, fill_held_w, fill_held_ppn};
   assign fill_tag_word = {~^fill_tag_fields, fill_tag_fields};
   assign fill_data_word = {~^fill_data_fields, fill_data_fields};
 
@@ -241,8 +284,8 @@ module l2_tlb (
       issue_tag_we = scrub_ways;
       issue_data_ce = scrub_ways;
       issue_data_we = scrub_ways;
-    end else if (use_fill) begin
-      issue_addr = fill_vpn[7:0];
+    end else if (use_fill_write) begin
+      issue_addr = fill_held_vpn[7:0];
       for (int w = 0; w < WAYS; w++) begin
         issue_tag_ce[w] = fill_way == 4'(w);
         issue_data_ce[w] = fill_way == 4'(w);
@@ -251,6 +294,12 @@ module l2_tlb (
       issue_data_we = issue_data_ce;
       issue_tag_word = fill_tag_word;
       issue_data_word = fill_data_word;
+    end else if (use_fill_read) begin
+      issue_addr = fill_held_vpn[7:0];
+      issue_tag_ce = '1;
+      issue_data_ce = '1;
+      issue_op = OP_FILL_READ;
+      issue_vpn = fill_held_vpn;
     end else if (use_arr) begin
       issue_addr = arr_index;
       for (int w = 0; w < WAYS; w++) begin
@@ -273,7 +322,7 @@ module l2_tlb (
   always_ff @(posedge clk) begin
     if (rst || sweep_start) begin
       split_present <= 1'b0;
-    end else if (use_fill && fill_size != 2'd0) begin
+    end else if (use_fill_write && fill_held_size != 2'd0) begin
       split_present <= 1'b1;
     end
   end
@@ -337,7 +386,7 @@ module l2_tlb (
   // clocked ahead of its registers.
   logic wdata_load;
 
-  assign wdata_load = sweep_active | page_write | scrub_pending | fill_valid | (arr_valid & arr_write);
+  assign wdata_load = sweep_active | page_write | scrub_pending | fill_way_valid | (arr_valid & arr_write);
 
   for (genvar w = 0; w < WAYS; w++) begin : way
     // Macro input registers beside the way
@@ -496,8 +545,10 @@ module l2_tlb (
   logic        any_free;
   logic [3:0]  replace_pointer;
   logic [WAYS-1:0] error_ways;
+  logic [WAYS-1:0] new_error_ways;
   logic [3:0]  first_error;
   logic        first_error_tag;
+  logic [3:0]  new_error_count;
 
   assign capture_lookup = capture_op == OP_LOOKUP;
 
@@ -523,12 +574,65 @@ module l2_tlb (
   always_ff @(posedge clk) begin
     if (rst) begin
       replace_pointer <= '0;
-    end else if (capture_lookup && !(|way_hit) && !any_free) begin
+    end else if (use_fill_write && fill_from_pointer) begin
       if (replace_pointer == 4'(WAYS - 1)) begin
         replace_pointer <= '0;
       end else begin
         replace_pointer <= replace_pointer + 1'b1;
       end
+    end
+  end
+
+  // FILL WAY
+  assign fill_read_in_flight = (access_op == OP_FILL_READ) | (read_op == OP_FILL_READ)
+                             | (capture_op == OP_FILL_READ);
+  assign fill_overtaken = fill_read_in_flight & ((|issue_tag_we) | (|issue_data_we));
+  assign fill_read_done = (capture_op == OP_FILL_READ) & fill_reading;
+
+  always_ff @(posedge clk) begin
+    if (rst || inv_valid) begin
+      fill_pending <= 1'b0;
+      fill_reading <= 1'b0;
+      fill_way_valid <= 1'b0;
+    end else begin
+      if (fill_accept) begin
+        fill_pending <= 1'b1;
+      end
+
+      if (use_fill_read) begin
+        fill_reading <= 1'b1;
+      end
+
+      if (fill_read_done) begin
+        fill_way_valid <= ~fill_stale & ~fill_overtaken;
+        if (fill_stale || fill_overtaken) begin
+          fill_reading <= 1'b0;
+        end
+      end
+
+      // A chosen way that cannot be written at once is read again
+      if (fill_way_valid) begin
+        fill_way_valid <= 1'b0;
+        fill_reading <= 1'b0;
+        if (use_fill_write) begin
+          fill_pending <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || use_fill_read) begin
+      fill_stale <= 1'b0;
+    end else if (fill_overtaken) begin
+      fill_stale <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_read_done) begin
+      fill_way <= any_free ? first_free : replace_pointer;
+      fill_from_pointer <= ~any_free;
     end
   end
 
@@ -551,48 +655,77 @@ module l2_tlb (
     result_d <= merged_data[42];
     result_a <= merged_data[43];
     result_size <= merged_data[45:44];
-    result_victim <= any_free ? first_free : replace_pointer;
   end
 
   // ERROR LOG AND SCRUB
+  // Each bad word is reported once. Lookups issued before a scrub's write
+  // read its words again, up to two cycles after the write is issued, so the
+  // ways of the waiting scrub and of the two scrubs issued last are left out
+  // of a lookup's errors in their set.
+  logic            scrub_request;
+  logic            scrub_merge;
+  logic            scrub_accept;
+  logic [1:0]      scrub_issued;
+  logic [1:0][7:0] scrub_issued_set;
+  logic [1:0][WAYS-1:0] scrub_issued_ways;
+  logic [WAYS-1:0] scrubbed_ways;
+  logic [7:0]      capture_set;
+
   assign error_ways = way_tag_error | way_data_error;
+  assign capture_set = capture_vpn[7:0];
 
   always_comb begin
-    first_error = '0;
-    first_error_tag = 1'b0;
-    for (int w = WAYS - 1; w >= 0; w--) begin
-      if (error_ways[w]) begin
-        first_error = 4'(w);
-        first_error_tag = way_tag_error[w];
+    scrubbed_ways = '0;
+    if (scrub_pending && scrub_set == capture_set) begin
+      scrubbed_ways = scrub_ways;
+    end
+    for (int i = 0; i < 2; i++) begin
+      if (scrub_issued[i] && scrub_issued_set[i] == capture_set) begin
+        scrubbed_ways = scrubbed_ways | scrub_issued_ways[i];
       end
     end
   end
 
-  assign scrub_request = capture_lookup & (|error_ways);
-  assign scrub_request_set = capture_vpn[7:0];
-  assign scrub_request_ways = error_ways;
+  assign new_error_ways = error_ways & ~scrubbed_ways;
+
+  always_comb begin
+    first_error = '0;
+    first_error_tag = 1'b0;
+    new_error_count = '0;
+    for (int w = WAYS - 1; w >= 0; w--) begin
+      if (new_error_ways[w]) begin
+        first_error = 4'(w);
+        first_error_tag = way_tag_error[w];
+      end
+    end
+    for (int w = 0; w < WAYS; w++) begin
+      new_error_count = new_error_count + 4'(new_error_ways[w]);
+    end
+  end
+
+  // New bad ways of the set that waits for its scrub join that scrub. Those
+  // of another set, found while a scrub waits, are neither scrubbed nor
+  // reported: the next lookup of their set finds them again.
+  assign scrub_request = capture_lookup & (|new_error_ways);
+  assign scrub_accept = scrub_request & (~scrub_pending | use_scrub);
+  assign scrub_merge = scrub_request & scrub_pending & ~use_scrub & (scrub_set == capture_set);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       err_valid <= 1'b0;
     end else begin
-      err_valid <= scrub_request;
+      err_valid <= scrub_accept | scrub_merge;
     end
   end
 
   always_ff @(posedge clk) begin
+    err_count <= new_error_count;
     err_source <= first_error_tag ? SOURCE_TAG_PARITY : SOURCE_DATA_PARITY;
     err_way <= first_error;
-    err_set <= capture_vpn[7:0];
+    err_set <= capture_set;
   end
 
-  // A way with a parity error is cleared with invalid words in both macros.
-  // A second error while one scrub waits is dropped; the next lookup of that
-  // set finds it again.
-  logic scrub_accept;
-
-  assign scrub_accept = scrub_request & (~scrub_pending | use_scrub);
-
+  // A way with a parity error is cleared with invalid words in both macros
   always_ff @(posedge clk) begin
     if (rst || sweep_start) begin
       scrub_pending <= 1'b0;
@@ -605,9 +738,24 @@ module l2_tlb (
 
   always_ff @(posedge clk) begin
     if (scrub_accept) begin
-      scrub_set <= scrub_request_set;
-      scrub_ways <= scrub_request_ways;
+      scrub_set <= capture_set;
+      scrub_ways <= new_error_ways;
+    end else if (scrub_merge) begin
+      scrub_ways <= scrub_ways | new_error_ways;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scrub_issued <= '0;
+    end else begin
+      scrub_issued <= {scrub_issued[0], use_scrub};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    scrub_issued_set <= {scrub_issued_set[0], scrub_set};
+    scrub_issued_ways <= {scrub_issued_ways[0], scrub_ways};
   end
 
   // ARRAY READ DATA

@@ -54,7 +54,6 @@ module miss_queue (
   input  logic             l2_result_ss,
   input  logic             l2_result_d,
   input  logic             l2_result_a,
-  input  logic [3:0]       l2_result_victim,
 
   // L2 FILL
   output logic             l2_fill_valid,
@@ -65,7 +64,6 @@ module miss_queue (
   output logic             l2_fill_ss,
   output logic             l2_fill_d,
   output logic             l2_fill_a,
-  output logic [3:0]       l2_fill_way,
   input  logic             l2_fill_ready,
 
   // L1 FILL
@@ -127,7 +125,6 @@ module miss_queue (
   logic [ENTRIES-1:0][1:0]  entry_port;
   logic [ENTRIES-1:0][6:0]  entry_tag;
   logic [ENTRIES-1:0][2:0]  entry_type;
-  logic [ENTRIES-1:0][3:0]  entry_victim;
   logic [ENTRIES-1:0][39:0] entry_ppn;
   logic [ENTRIES-1:0][3:0]  entry_fault;     // own fault, checked on arrival
   logic [ENTRIES-1:0]       entry_assist;    // ASSIST from a cached page
@@ -428,7 +425,6 @@ module miss_queue (
   logic        result_d;
   logic        result_a;
   logic [3:0]  result_fault;
-  logic [3:0]  result_way;
   logic        walk_fillable;
   logic        result_fillable;
   logic        walk_assist;
@@ -477,7 +473,6 @@ module miss_queue (
       result_d <= walk_resp_d;
       result_a <= walk_resp_a;
       result_fault <= walk_resp_fault;
-      result_way <= entry_victim[walk_index];
     end
   end
 
@@ -490,7 +485,6 @@ module miss_queue (
   assign l2_fill_ss = result_ss;
   assign l2_fill_d = result_d;
   assign l2_fill_a = result_a;
-  assign l2_fill_way = result_way;
 
   // L1 FILL
   // A waiting walk result goes first; an L2 hit in the same cycle is not
@@ -806,7 +800,6 @@ module miss_queue (
           STATE_LOOKUP: begin
             if (l2_result_valid && !l2_result_hit && l2_result_index == 3'(j)) begin
               entry_state[j] <= STATE_WAIT_WALK;
-              entry_victim[j] <= l2_result_victim;
             end
           end
           STATE_WAIT_WALK: begin

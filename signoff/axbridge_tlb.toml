@@ -110,7 +110,7 @@ reason = "held in pclk while the request is high, and read only while the synchr
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_bridge.core_rdata", "u_apb_bridge.core_err"]
-reason = "held in clk while the acknowledge is high, and taken once the synchronized acknowledge is seen"
+reason = "written in clk only in the cycle the acknowledge rises and kept through a core reset, so steady while the acknowledge or its fall can still be sampled in pclk; taken once the synchronized acknowledge is seen"
 
 # STRUCTURE
 

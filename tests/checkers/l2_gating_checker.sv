@@ -121,7 +121,7 @@ bind l2_tlb l2_gating_checker #(
   .use_sweep       (use_sweep),
   .use_page_write  (use_page_write),
   .use_scrub       (use_scrub),
-  .use_fill        (use_fill),
+  .use_fill        (use_fill_write),
   .use_arr         (use_arr),
   .arr_write       (arr_write),
   .issue_tag_word  (issue_tag_word),
