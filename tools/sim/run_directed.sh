@@ -24,7 +24,8 @@ cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 } > "$out/files.f"
 
 if [ $# -eq 0 ]; then
-  set -- "+test=apb_read_core_reset" "+test=l2_fill_way" "+test=err_count"
+  set -- "+test=apb_read_core_reset" "+test=l2_fill_way" "+test=err_count" "+test=l2_hit_after_walk" \
+    "+test=err_two_sets"
 fi
 
 echo "design from $root"
