@@ -1,4 +1,4 @@
-// Directed tests of the APB read across a core reset, the L2 fill way and the error count.
+// Directed tests of the translation block, one chosen by +test.
 `timescale 1ns/1ps
 
 module axbridge_directed_tb;
@@ -115,6 +115,7 @@ module axbridge_directed_tb;
   bit           trace;
   int           cycle;
   int           error_count;
+  string        first_failure;
   prng          random;
   page_tables   tables;
   walker_model  walker;
@@ -124,12 +125,16 @@ module axbridge_directed_tb;
   int           reset_hold;              // clk cycles of rst_n low still to drive
   bit           rstn_trace[$];
   bit           inv_all_request;
+  int           inv_page_cycle;          // cycle of a one-page invalidation, -1 for none
+  logic [35:0]  inv_page_vpn;
 
   typedef struct {
     int          port;
     logic [6:0]  tag;
     logic [47:0] vaddr;
     logic [1:0]  status;
+    int          presented;              // cycle on the port
+    int          completed;              // cycle on agu_cpl_, -1 before
   } request_t;
 
   request_t     requests[$];
@@ -144,6 +149,7 @@ module axbridge_directed_tb;
 
   function automatic void fail(string message);
     error_count++;
+    if (error_count == 1) first_failure = message;
     $display("ERROR cycle %0d: %s", cycle, message);
   endfunction
 
@@ -219,6 +225,8 @@ module axbridge_directed_tb;
         request.tag    = allocate_tag(port);
         request.vaddr  = issue_vaddr[port].pop_front();
         request.status = STATUS_HIT;
+        request.presented = cycle;
+        request.completed = -1;
         void'(issue_cycle[port].pop_front());
         requests.push_back(request);
         slot_id[port][cycle % 4] = requests.size() - 1;
@@ -236,8 +244,9 @@ module axbridge_directed_tb;
     if (reset_hold > 0) reset_hold--;
     rstn_trace.push_back(rst_n);
     drive_ports();
-    ptw_inv_valid  = inv_all_request;
+    ptw_inv_valid  = inv_all_request || cycle == inv_page_cycle;
     ptw_inv_all    = inv_all_request;
+    ptw_inv_vaddr  = cycle == inv_page_cycle ? inv_page_vpn : 36'd0;
     inv_all_request = 1'b0;
     ptw_req_ready  = walker.req_ready;
     ptw_resp_valid = walker.resp_valid;
@@ -333,6 +342,7 @@ module axbridge_directed_tb;
     end
     id = outstanding[key];
     outstanding.delete(key);
+    requests[id].completed = cycle;
     tag_busy[requests[id].port][requests[id].tag] = 1'b0;
     if (trace) $display("TRACE cycle %0d: completion port %0d tag %0d vaddr %h fault %0d paddr %h", cycle,
                         agu_cpl_port, agu_cpl_tag, requests[id].vaddr, agu_cpl_fault, agu_cpl_paddr);
@@ -557,6 +567,15 @@ module axbridge_directed_tb;
   // Eviction pages take sets 0 to EVICT_PAGES-1, so the sets under test lie above them.
   logic [47:0] evict_pages[$];
 
+  function automatic void map_evict_pages();
+    for (int i = 0; i < EVICT_PAGES; i++) begin
+      logic [47:0] vaddr;
+      vaddr = EVICT_BASE + 48'(i) * 48'h1000;
+      void'(tables.map(vaddr, SIZE_4K, random_frame(), 1'b1, 1'b1, 1'b1));
+      evict_pages.push_back(vaddr);
+    end
+  endfunction
+
   task automatic evict_l1();
     foreach (evict_pages[i]) enqueue(i % 3, evict_pages[i], i / 3);
     wait_quiet();
@@ -635,18 +654,95 @@ module axbridge_directed_tb;
   endtask
 
   task automatic test_l2_fill_way();
-    for (int i = 0; i < EVICT_PAGES; i++) begin
-      logic [47:0] vaddr;
-      vaddr = EVICT_BASE + 48'(i) * 48'h1000;
-      void'(tables.map(vaddr, SIZE_4K, random_frame(), 1'b1, 1'b1, 1'b1));
-      evict_pages.push_back(vaddr);
-    end
+    map_evict_pages();
     wait_ready();
     fill_case(0, 8'hA7, '{0, 0, 0}, '{0, 1, 2}, "three pages in one cycle");
     fill_case(1, 8'hB3, '{0, 0}, '{0, 1}, "two pages in one cycle");
     fill_case(2, 8'hC9, '{0, 0, 0, 1, 1, 1}, '{0, 1, 2, 0, 1, 2}, "six pages in two cycles");
     fill_case(3, 8'hE2, '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11}, '{0, 1, 2, 0, 1, 2, 0, 1, 2, 0, 1, 2},
               "twelve pages in consecutive cycles");
+  endtask
+
+  // TEST: L2 HIT AFTER A WALK
+
+  localparam logic [47:0] LATENCY_BASE = 48'h0043_0000_0000;
+  localparam int          L2_HIT_BOUND = 7;
+
+  // Waits for the completion of the latest request to vaddr.
+  task automatic wait_completion(logic [47:0] vaddr, output int id);
+    id = -1;
+    for (int waited = 0; waited < 2000; waited++) begin
+      if (latest_request.exists(vaddr) && requests[latest_request[vaddr]].completed >= 0) begin
+        id = latest_request[vaddr];
+        return;
+      end
+      @(cycle_done);
+    end
+    fail($sformatf("load of %h not completed after 2000 cycles", vaddr));
+  endtask
+
+  // Page Q is walked into the L2 and pushed out of the L1, then a cold page P
+  // is walked. Q is loaded k cycles after P's completion, while P's L2 fill
+  // may still be on its way into the macros, and must complete by t+7.
+  task automatic hit_after_walk_case(int k);
+    logic [47:0] held_page;
+    logic [47:0] walked_page;
+    logic [47:0] load;
+    int          reads;
+    int          walked_id;
+    int          id;
+    int          latency;
+
+    held_page   = LATENCY_BASE + 48'(k) * 48'h100_0000 + 48'(8'hC0 + k) * 48'h1000;
+    walked_page = LATENCY_BASE + 48'(k) * 48'h100_0000 + 48'h80_0000 + 48'(8'hE0 + k) * 48'h1000;
+    load        = held_page + 48'h18;
+    void'(tables.map(held_page, SIZE_4K, random_frame(), 1'b1, 1'b1, 1'b1));
+    void'(tables.map(walked_page, SIZE_4K, random_frame(), 1'b1, 1'b1, 1'b1));
+
+    // Q into the L2 only
+    @(cycle_done);
+    reads = walker.accepted;
+    enqueue(0, held_page);
+    wait_quiet();
+    if (walker.accepted == reads) fail($sformatf("k=%0d: first load of Q (%h) was not walked", k, held_page));
+    evict_l1();
+    run(20);
+
+    // P walked, Q presented k cycles after P's completion
+    @(cycle_done);
+    reads = walker.accepted;
+    enqueue(1, walked_page);
+    wait_completion(walked_page, walked_id);
+    if (walked_id < 0) return;
+    if (walker.accepted == reads) fail($sformatf("k=%0d: load of P (%h) was not walked", k, walked_page));
+    reads = walker.accepted;
+    enqueue(k % 3, load, k - 1);
+    wait_quiet();
+
+    id = latest_request[load];
+    if (requests[id].presented != requests[walked_id].completed + k)
+      fail($sformatf("k=%0d: Q presented in cycle %0d, expected %0d cycles after P's completion in %0d", k,
+                     requests[id].presented, k, requests[walked_id].completed));
+    if (requests[id].status == STATUS_HIT) begin
+      fail($sformatf("k=%0d: Q (%h) still hits the L1 after %0d other pages", k, held_page, EVICT_PAGES));
+      return;
+    end
+    if (walker.accepted != reads) begin
+      fail($sformatf("k=%0d: Q (%h) walked again instead of hitting the L2", k, held_page));
+      return;
+    end
+    latency = requests[id].completed - requests[id].presented;
+    $display("NOTE k=%0d: P completed in cycle %0d, Q presented in %0d and completed in %0d (t+%0d)", k,
+             requests[walked_id].completed, requests[id].presented, requests[id].completed, latency);
+    if (latency > L2_HIT_BOUND)
+      fail($sformatf("k=%0d: L2 hit of Q presented in cycle %0d completed in %0d (t+%0d), later than t+%0d", k,
+                     requests[id].presented, requests[id].completed, latency, L2_HIT_BOUND));
+  endtask
+
+  task automatic test_l2_hit_after_walk();
+    map_evict_pages();
+    wait_ready();
+    for (int k = 1; k <= 10; k++) hit_after_walk_case(k);
   endtask
 
   // TEST: ERROR COUNT
@@ -663,12 +759,22 @@ module axbridge_directed_tb;
     return vaddr;
   endfunction
 
-  // Bad words are valid tags of pages never mapped, with the parity bit inverted.
-  task automatic error_case(logic [7:0] set, int bad_ways[$], int loads, string name);
+  // A bad tag word is the valid tag of a page never mapped with its parity
+  // bit inverted. A bad data word lies behind a valid tag word with good
+  // parity, either of a page never mapped or, for hit_way, of the first page
+  // loaded, so that the lookup matches the way and must still walk.
+  task automatic error_case(logic [7:0] set, int tag_ways[$], int data_ways[$], int loads, string name,
+                            int hit_way = -1);
+    logic [47:0] pages[$];
+    int          bad_ways[$];
     logic [31:0] count;
     logic [31:0] log;
     logic [63:0] word;
-    bit          way_ok;
+    logic [63:0] data;
+    int          reads;
+    int          lowest;
+    bit          lowest_tag;
+    logic [3:0]  source;
     bit          overflow;
 
     reg_write(REG_ERR_LOG, 32'h1);
@@ -677,37 +783,175 @@ module axbridge_directed_tb;
     reg_read(REG_ERR_COUNT, count);
     if (log !== 32'd0 || count !== 32'd0) fail($sformatf("%s: ERR_LOG %h ERR_COUNT %h after clearing", name, log, count));
 
-    foreach (bad_ways[i]) array_write(bad_ways[i], set, tag_word(28'hBAD_0000 + 28'(bad_ways[i]), 1'b1) ^ {1'b1, 63'd0});
+    for (int port = 0; port < loads; port++) pages.push_back(cold_page(set));
+
+    // bad words
+    foreach (tag_ways[i]) array_write(tag_ways[i], set, tag_word(28'hBAD_0000 + 28'(tag_ways[i]), 1'b1) ^ {1'b1, 63'd0});
+    foreach (data_ways[i]) begin
+      logic [27:0] vpn_high;
+      vpn_high = data_ways[i] == hit_way ? pages[0][47:20] : 28'hBAD_0000 + 28'(data_ways[i]);
+      array_write(data_ways[i], set, tag_word(vpn_high, 1'b1));
+      array_write(12 + data_ways[i], set, odd_parity({19'd0, 4'b1101, random_frame()}) ^ {1'b1, 63'd0});
+    end
+
     @(cycle_done);
-    for (int port = 0; port < loads; port++) enqueue(port, cold_page(set));
+    reads = walker.accepted;
+    foreach (pages[port]) enqueue(port, pages[port]);
     wait_quiet();
     run(20);
+    if (hit_way >= 0 && walker.accepted == reads)
+      fail($sformatf("%s: load of %h was not walked, though way %0d has a bad data word", name, pages[0], hit_way));
+
+    // the lowest bad way is logged
+    bad_ways = {tag_ways, data_ways};
+    lowest = 12;
+    lowest_tag = 1'b0;
+    foreach (tag_ways[i]) begin
+      if (tag_ways[i] < lowest) begin
+        lowest = tag_ways[i];
+        lowest_tag = 1'b1;
+      end
+    end
+    foreach (data_ways[i]) begin
+      if (data_ways[i] < lowest) begin
+        lowest = data_ways[i];
+        lowest_tag = 1'b0;
+      end
+    end
+    source = lowest_tag ? 4'd1 : 4'd2;
+    overflow = bad_ways.size() > 1;
 
     reg_read(REG_ERR_COUNT, count);
     reg_read(REG_ERR_LOG, log);
-    overflow = bad_ways.size() > 1;
     if (count !== 32'(bad_ways.size()))
       fail($sformatf("%s: ERR_COUNT %0d, expected %0d, one per bad word", name, count, bad_ways.size()));
-    way_ok = 1'b0;
-    foreach (bad_ways[i]) way_ok |= log[11:8] == 4'(bad_ways[i]);
-    if (log[0] !== 1'b1 || log[7:4] !== 4'd1 || log[19:12] !== set || !way_ok)
-      fail($sformatf("%s: ERR_LOG %h, expected VALID, SOURCE 1, SET %h and one of the bad ways", name, log, set));
+    if (log[0] !== 1'b1) fail($sformatf("%s: ERR_LOG %h is not VALID", name, log));
+    if (log[11:8] !== 4'(lowest))
+      fail($sformatf("%s: ERR_LOG %h has WAY %0d, expected %0d, the lowest bad way", name, log, log[11:8], lowest));
+    if (log[7:4] !== source)
+      fail($sformatf("%s: ERR_LOG %h has SOURCE %0d, expected %0d for the %s word of way %0d", name, log, log[7:4],
+                     source, lowest_tag ? "tag" : "data", lowest));
+    if (log[19:12] !== set) fail($sformatf("%s: ERR_LOG %h has SET %h, expected %h", name, log, log[19:12], set));
     if (log[31] !== overflow)
       fail($sformatf("%s: ERR_LOG %h has OVERFLOW %b, expected %b", name, log, log[31], overflow));
     if (log[30:20] !== 11'd0 || log[3:1] !== 3'd0) fail($sformatf("%s: ERR_LOG %h sets bits outside its fields", name, log));
 
+    // Each bad way is cleared. The load's fill may take it again, so a valid
+    // tag word afterwards must be one of the pages loaded, with good data.
     foreach (bad_ways[i]) begin
+      bit loaded;
       array_read(bad_ways[i], set, word);
-      if (!parity_good(word)) fail($sformatf("%s: set %h way %0d still reads %h after the lookup", name, set, bad_ways[i], word));
+      if (!parity_good(word)) begin
+        fail($sformatf("%s: set %h way %0d tag word still reads %h after the lookup", name, set, bad_ways[i], word));
+        continue;
+      end
+      if (!word[28]) continue;
+      loaded = 1'b0;
+      foreach (pages[j]) loaded |= word[27:0] == pages[j][47:20];
+      array_read(12 + bad_ways[i], set, data);
+      if (!loaded || !parity_good(data))
+        fail($sformatf("%s: set %h way %0d holds tag %h and data %h after the lookup, expected it cleared", name, set,
+                       bad_ways[i], word, data));
     end
   endtask
 
   task automatic test_err_count();
     wait_ready();
-    error_case(8'h5A, '{0, 5, 10}, 1, "three bad ways, one load");
-    error_case(8'h6B, '{2, 9}, 1, "two bad ways, one load");
-    error_case(8'h7C, '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11}, 1, "twelve bad ways, one load");
-    error_case(8'h8D, '{7}, 2, "one bad way, two loads in one cycle");
+    error_case(8'h5A, '{0, 5, 10}, {}, 1, "three bad ways, one load");
+    error_case(8'h6B, '{2, 9}, {}, 1, "two bad ways, one load");
+    error_case(8'h7C, '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11}, {}, 1, "twelve bad ways, one load");
+    error_case(8'h8D, '{7}, {}, 2, "one bad way, two loads in one cycle");
+    error_case(8'h9E, '{11}, {}, 1, "bad tag word in way 11 alone");
+    error_case(8'hAF, {}, '{11}, 1, "bad data word in way 11 behind a tag that misses");
+    error_case(8'h31, {}, '{6}, 1, "bad data word in way 6 behind the tag of the page loaded", 6);
+    error_case(8'h42, '{11}, '{4}, 1, "bad data word in way 4, bad tag word in way 11");
+    error_case(8'h53, '{3, 11}, '{8}, 1, "bad tag words in ways 3 and 11, bad data word in way 8");
+    error_case(8'h64, '{9}, '{2, 11}, 1, "bad data words in ways 2 and 11, bad tag word in way 9");
+  endtask
+
+  // Bad tag words in several sets and one load of each set in one cycle, so
+  // that lookups find bad ways of other sets while a scrub waits. With
+  // inv_delay >= 0 a one-page invalidation of a page never cached comes that
+  // many cycles after the loads, and its reads and writes keep the first
+  // scrub from the port for a cycle or two.
+  localparam logic [47:0] UNCACHED_PAGE = 48'h0044_0000_5000;
+
+  task automatic error_sets_case(logic [7:0] sets[$], int ways[$], string name, int inv_delay = -1);
+    logic [47:0] pages[$];
+    logic [31:0] count;
+    logic [31:0] log;
+    logic [63:0] word;
+    logic [63:0] data;
+    int          logged;
+
+    reg_write(REG_ERR_LOG, 32'h1);
+    reg_write(REG_ERR_COUNT, 32'h0);
+    reg_read(REG_ERR_LOG, log);
+    reg_read(REG_ERR_COUNT, count);
+    if (log !== 32'd0 || count !== 32'd0) fail($sformatf("%s: ERR_LOG %h ERR_COUNT %h after clearing", name, log, count));
+
+    foreach (sets[i]) begin
+      pages.push_back(cold_page(sets[i]));
+      array_write(ways[i], sets[i], tag_word(28'hBAD_0000 + 28'(ways[i]), 1'b1) ^ {1'b1, 63'd0});
+    end
+
+    @(cycle_done);
+    foreach (pages[port]) enqueue(port, pages[port]);
+    if (inv_delay >= 0) begin
+      inv_page_cycle = cycle + 1 + inv_delay;
+      inv_page_vpn   = UNCACHED_PAGE[47:12];
+    end
+    wait_quiet();
+    run(20);
+
+    reg_read(REG_ERR_COUNT, count);
+    reg_read(REG_ERR_LOG, log);
+    if (count !== 32'(sets.size()))
+      fail($sformatf("%s: ERR_COUNT %0d, expected %0d, one per bad word", name, count, sets.size()));
+
+    // Which lookup reports first is not given, so any bad way may be logged.
+    logged = -1;
+    foreach (sets[i]) begin
+      if (log[19:12] === sets[i] && log[11:8] === 4'(ways[i])) logged = i;
+    end
+    if (log[0] !== 1'b1) fail($sformatf("%s: ERR_LOG %h is not VALID", name, log));
+    if (logged < 0)
+      fail($sformatf("%s: ERR_LOG %h has SET %h WAY %0d, none of the bad ways", name, log, log[19:12], log[11:8]));
+    if (log[7:4] !== 4'd1) fail($sformatf("%s: ERR_LOG %h has SOURCE %0d, expected 1", name, log, log[7:4]));
+    if (log[31] !== 1'b1) fail($sformatf("%s: ERR_LOG %h has OVERFLOW %b, expected 1", name, log, log[31]));
+    if (log[30:20] !== 11'd0 || log[3:1] !== 3'd0) fail($sformatf("%s: ERR_LOG %h sets bits outside its fields", name, log));
+    $display("NOTE %s: ERR_COUNT %0d, ERR_LOG %h", name, count, log);
+
+    // Each bad way is cleared, or holds the page loaded into its set
+    foreach (sets[i]) begin
+      array_read(ways[i], sets[i], word);
+      if (!parity_good(word)) begin
+        fail($sformatf("%s: set %h way %0d tag word still reads %h after the lookups", name, sets[i], ways[i], word));
+        continue;
+      end
+      if (!word[28]) continue;
+      array_read(12 + ways[i], sets[i], data);
+      if (word[27:0] != pages[i][47:20] || !parity_good(data))
+        fail($sformatf("%s: set %h way %0d holds tag %h and data %h after the lookups, expected it cleared", name,
+                       sets[i], ways[i], word, data));
+    end
+  endtask
+
+  task automatic test_err_two_sets();
+    wait_ready();
+    error_sets_case('{8'h5A, 8'h6B}, '{2, 5}, "two sets, ways 2 and 5, ports 0 and 1");
+    error_sets_case('{8'h7C, 8'h8D, 8'h9E}, '{2, 5, 9}, "three sets, ways 2, 5 and 9, ports 0 to 2");
+
+    // invalidation in each cycle around the lookups
+    for (int delay = 0; delay <= 8; delay++) begin
+      logic [7:0] base;
+      base = 8'h20 + 8'(delay * 8);
+      error_sets_case('{base, base + 8'd3}, '{2, 5},
+                      $sformatf("two sets, invalidation %0d cycles after the loads", delay), delay);
+      base = 8'hA0 + 8'(delay * 8);
+      error_sets_case('{base, base + 8'd3, base + 8'd5}, '{2, 5, 9},
+                      $sformatf("three sets, invalidation %0d cycles after the loads", delay), delay);
+    end
   endtask
 
   // MAIN
@@ -753,6 +997,8 @@ module axbridge_directed_tb;
     error_count       = 0;
     reset_hold        = 10;
     inv_all_request   = 1'b0;
+    inv_page_cycle    = -1;
+    inv_page_vpn      = 36'd0;
     pending_responses = 0;
     error_pages       = 0;
     for (int port = 0; port < 3; port++) begin
@@ -784,12 +1030,14 @@ module axbridge_directed_tb;
       "apb_read_core_reset": test_apb_read_core_reset();
       "l2_fill_way":         test_l2_fill_way();
       "err_count":           test_err_count();
+      "l2_hit_after_walk":   test_l2_hit_after_walk();
+      "err_two_sets":        test_err_two_sets();
       default:               fail($sformatf("unknown test '%s'", test_name));
     endcase
     wait_quiet();
 
     if (error_count == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL %s: %0d failed expectations", test_name, error_count);
+    else $display("BENCH FAIL %s: %0d failed expectations, first: %s", test_name, error_count, first_failure);
     $finish;
   end
 
