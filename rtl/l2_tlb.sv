@@ -144,9 +144,19 @@ module l2_tlb (
   end
 
   // PARITY SCRUB
+  // Queue of sets to scrub, head in slot 0
+  localparam int SCRUB_SLOTS = 4;
+
+  logic [SCRUB_SLOTS-1:0]           scrub_slot_valid;
+  logic [SCRUB_SLOTS-1:0][7:0]      scrub_slot_set;
+  logic [SCRUB_SLOTS-1:0][WAYS-1:0] scrub_slot_ways;
   logic            scrub_pending;
   logic [7:0]      scrub_set;
   logic [WAYS-1:0] scrub_ways;
+
+  assign scrub_pending = scrub_slot_valid[0];
+  assign scrub_set = scrub_slot_set[0];
+  assign scrub_ways = scrub_slot_ways[0];
 
   // FILL BUFFER
   // A fill is taken from the miss queue in one cycle and held here. Its set
@@ -173,6 +183,8 @@ module l2_tlb (
   logic        fill_read_request;
   logic        fill_read_done;
   logic        fill_overtaken;
+  logic [4:0]  fill_age;
+  logic        fill_urgent;       // held long enough to go ahead of lookups
 
   assign fill_ready = ~fill_pending & ~inv_valid;
   assign fill_accept = fill_valid & fill_ready;
@@ -191,7 +203,10 @@ module l2_tlb (
   end
 
   // MACRO PORT ARBITER
-  // Order: sweep, one-page invalidation, scrub, fill, array access, lookup.
+  // Order: sweep, one-page invalidation, scrub, array access, lookup, fill.
+  // Lookups go ahead of a held fill, so that a fill after a walk's completion
+  // never delays an L2 hit. A fill held for 16 cycles goes ahead of lookups,
+  // so that a stream of L2 hits cannot hold up the next walk.
   logic hold_lookups;
   logic use_sweep;
   logic use_page_read;
@@ -210,15 +225,17 @@ module l2_tlb (
   assign use_page_read = page_start;
   assign use_page_write = page_write & ~sweep_active;
   assign use_scrub = scrub_pending & ~use_sweep & ~use_page_read & ~use_page_write;
-  assign port_for_fill = ~inv_valid & ~use_sweep & ~use_page_read & ~use_page_write & ~scrub_pending;
-  assign use_fill_write = fill_way_valid & port_for_fill;
-  assign use_fill_read = fill_read_request & port_for_fill;
   assign use_arr = arr_valid & ~arr_taken & ~use_sweep & ~use_page_read & ~use_page_write
-                 & ~scrub_pending & ~fill_way_valid & ~fill_read_request;
+                 & ~scrub_pending & ~(fill_urgent & (fill_way_valid | fill_read_request));
 
-  assign lookup_ready = ~hold_lookups & ~page_write & ~scrub_pending & ~fill_way_valid & ~fill_read_request
-                      & ~(arr_valid & ~arr_taken);
+  assign lookup_ready = ~hold_lookups & ~page_write & ~scrub_pending & ~(arr_valid & ~arr_taken)
+                      & ~(fill_urgent & (fill_way_valid | fill_read_request));
   assign use_lookup = lookup_valid & lookup_ready;
+
+  assign port_for_fill = ~inv_valid & ~use_sweep & ~use_page_read & ~use_page_write & ~scrub_pending
+                       & ~use_arr & ~use_lookup;
+  assign use_fill_write = fill_way_valid & ~fill_stale & port_for_fill;
+  assign use_fill_read = fill_read_request & port_for_fill;
 
   // Array access is taken once and waits for its request to drop
   always_ff @(posedge clk) begin
@@ -586,8 +603,9 @@ module l2_tlb (
   // FILL WAY
   assign fill_read_in_flight = (access_op == OP_FILL_READ) | (read_op == OP_FILL_READ)
                              | (capture_op == OP_FILL_READ);
-  assign fill_overtaken = fill_read_in_flight & ((|issue_tag_we) | (|issue_data_we));
+  assign fill_overtaken = fill_reading & ~use_fill_write & ((|issue_tag_we) | (|issue_data_we));
   assign fill_read_done = (capture_op == OP_FILL_READ) & fill_reading;
+  assign fill_urgent = fill_age[4];
 
   always_ff @(posedge clk) begin
     if (rst || inv_valid) begin
@@ -610,13 +628,15 @@ module l2_tlb (
         end
       end
 
-      // A chosen way that cannot be written at once is read again
-      if (fill_way_valid) begin
+      // The chosen way waits for the port while only reads pass; after any
+      // other write the set is read again.
+      if (fill_way_valid && (use_fill_write || fill_stale || fill_overtaken)) begin
         fill_way_valid <= 1'b0;
         fill_reading <= 1'b0;
-        if (use_fill_write) begin
-          fill_pending <= 1'b0;
-        end
+      end
+
+      if (use_fill_write) begin
+        fill_pending <= 1'b0;
       end
     end
   end
@@ -626,6 +646,14 @@ module l2_tlb (
       fill_stale <= 1'b0;
     end else if (fill_overtaken) begin
       fill_stale <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !fill_pending) begin
+      fill_age <= '0;
+    end else if (!fill_urgent) begin
+      fill_age <= fill_age + 1'b1;
     end
   end
 
@@ -658,13 +686,13 @@ module l2_tlb (
   end
 
   // ERROR LOG AND SCRUB
-  // Each bad word is reported once. Lookups issued before a scrub's write
-  // read its words again, up to two cycles after the write is issued, so the
-  // ways of the waiting scrub and of the two scrubs issued last are left out
-  // of a lookup's errors in their set.
+  // Each bad word is reported and scrubbed once. Lookups issued before a
+  // scrub's write read its words again, up to two cycles after the write is
+  // issued, so the ways of the queued scrubs and of the two scrubs issued
+  // last are left out of a lookup's errors in their set. Lookups are held
+  // while a scrub is queued, and at most three more are then in flight, so
+  // four slots take every set found bad.
   logic            scrub_request;
-  logic            scrub_merge;
-  logic            scrub_accept;
   logic [1:0]      scrub_issued;
   logic [1:0][7:0] scrub_issued_set;
   logic [1:0][WAYS-1:0] scrub_issued_ways;
@@ -676,8 +704,10 @@ module l2_tlb (
 
   always_comb begin
     scrubbed_ways = '0;
-    if (scrub_pending && scrub_set == capture_set) begin
-      scrubbed_ways = scrub_ways;
+    for (int i = 0; i < SCRUB_SLOTS; i++) begin
+      if (scrub_slot_valid[i] && scrub_slot_set[i] == capture_set) begin
+        scrubbed_ways = scrubbed_ways | scrub_slot_ways[i];
+      end
     end
     for (int i = 0; i < 2; i++) begin
       if (scrub_issued[i] && scrub_issued_set[i] == capture_set) begin
@@ -703,18 +733,13 @@ module l2_tlb (
     end
   end
 
-  // New bad ways of the set that waits for its scrub join that scrub. Those
-  // of another set, found while a scrub waits, are neither scrubbed nor
-  // reported: the next lookup of their set finds them again.
   assign scrub_request = capture_lookup & (|new_error_ways);
-  assign scrub_accept = scrub_request & (~scrub_pending | use_scrub);
-  assign scrub_merge = scrub_request & scrub_pending & ~use_scrub & (scrub_set == capture_set);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       err_valid <= 1'b0;
     end else begin
-      err_valid <= scrub_accept | scrub_merge;
+      err_valid <= scrub_request;
     end
   end
 
@@ -725,23 +750,58 @@ module l2_tlb (
     err_set <= capture_set;
   end
 
+  // The head leaves as its scrub is issued. New bad ways join a queued scrub
+  // of their set, or take the first free slot.
+  logic [SCRUB_SLOTS-1:0]           queue_valid;
+  logic [SCRUB_SLOTS-1:0][7:0]      queue_set;
+  logic [SCRUB_SLOTS-1:0][WAYS-1:0] queue_ways;
+  logic                             queue_joined;
+
+  always_comb begin
+    queue_valid = scrub_slot_valid;
+    queue_set = scrub_slot_set;
+    queue_ways = scrub_slot_ways;
+    if (use_scrub) begin
+      for (int i = 0; i < SCRUB_SLOTS - 1; i++) begin
+        queue_valid[i] = scrub_slot_valid[i + 1];
+        queue_set[i] = scrub_slot_set[i + 1];
+        queue_ways[i] = scrub_slot_ways[i + 1];
+      end
+      queue_valid[SCRUB_SLOTS - 1] = 1'b0;
+    end
+
+    queue_joined = 1'b0;
+    if (scrub_request) begin
+      for (int i = 0; i < SCRUB_SLOTS; i++) begin
+        if (!queue_joined && queue_valid[i] && queue_set[i] == capture_set) begin
+          queue_ways[i] = queue_ways[i] | new_error_ways;
+          queue_joined = 1'b1;
+        end
+      end
+      for (int i = 0; i < SCRUB_SLOTS; i++) begin
+        if (!queue_joined && !queue_valid[i]) begin
+          queue_valid[i] = 1'b1;
+          queue_set[i] = capture_set;
+          queue_ways[i] = new_error_ways;
+          queue_joined = 1'b1;
+        end
+      end
+    end
+  end
+
   // A way with a parity error is cleared with invalid words in both macros
   always_ff @(posedge clk) begin
     if (rst || sweep_start) begin
-      scrub_pending <= 1'b0;
-    end else if (scrub_accept) begin
-      scrub_pending <= 1'b1;
-    end else if (use_scrub) begin
-      scrub_pending <= 1'b0;
+      scrub_slot_valid <= '0;
+    end else begin
+      scrub_slot_valid <= queue_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (scrub_accept) begin
-      scrub_set <= capture_set;
-      scrub_ways <= new_error_ways;
-    end else if (scrub_merge) begin
-      scrub_ways <= scrub_ways | new_error_ways;
+    if (use_scrub || scrub_request) begin
+      scrub_slot_set <= queue_set;
+      scrub_slot_ways <= queue_ways;
     end
   end
 
@@ -754,8 +814,10 @@ module l2_tlb (
   end
 
   always_ff @(posedge clk) begin
-    scrub_issued_set <= {scrub_issued_set[0], scrub_set};
-    scrub_issued_ways <= {scrub_issued_ways[0], scrub_ways};
+    if (use_scrub || scrub_issued[0]) begin
+      scrub_issued_set <= {scrub_issued_set[0], scrub_set};
+      scrub_issued_ways <= {scrub_issued_ways[0], scrub_ways};
+    end
   end
 
   // ARRAY READ DATA
