@@ -222,6 +222,7 @@ set port_buffer_cell      BUFx3_ASAP7_75t_SL
 # slack on extracted wires. It stays above the ECO margin to leave room for
 # sign-off's own extraction.
 set vt_setup_margin       15            ;# ps
+set port_setup_margin     20            ;# ps more on port paths, for sign-off's slower pin wires
 set vt_slack_floor        3             ;# ps above the margin before a cell is tried
 set vt_batch_size         2000          ;# cells swapped between timing updates
 

@@ -69,3 +69,22 @@ proc tighten_port_holds {margin} {
   close $handle
   return $count
 }
+
+# PORT SETUP MARGIN
+
+# The threshold swaps take the ports' maximum delays higher by this margin,
+# in the same way, until the constraints are read again.
+proc tighten_port_setups {margin} {
+  set file $::results_dir/port_setups.sdc
+  write_sdc $file
+  set handle [open $file]
+  set count 0
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^set_(input|output)_delay (\S+) (.* -max .*)$} $line -> kind value rest]} {
+      eval [list set_${kind}_delay [expr {$value + $margin}]] $rest
+      incr count
+    }
+  }
+  close $handle
+  return $count
+}

@@ -38,6 +38,11 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 puts [format "vt: before, setup %.1f ps, %d slew and load violations" $setup_before $limit_before]
 
+# Port paths keep a further margin through the swaps: sign-off extracts the
+# long wires at the pins slower than this stage reads them (run R24:
+# scan_in[6] at +6.2 ps against +27.9 ps here), and its goal is 10 ps.
+puts "port setups: [tighten_port_setups $port_setup_margin] port delays $port_setup_margin ps higher for the swaps"
+
 # MASTER PAIRS
 
 # A cell goes one step up (SLVT to LVT, LVT to RVT) only where both masters
