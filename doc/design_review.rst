@@ -224,7 +224,7 @@ gating of release 1.3*). Status "passed" names the run that covers it.
        ungated copy; it runs beside the twelve bench runs.
      - ``make gating-check`` (44 errors with the term removed),
        ``make gating-equivalence`` (the copy without the term differs from
-       release 1.2's ``l2_tlb`` in frame 5)
+       the ungated ``l2_tlb`` in frame 5)
      - passed, 12 of 12 clean
    * - CG-4
      - ``data_q`` is zero whenever ``hit_q`` is low, but no port shows a
@@ -235,7 +235,7 @@ gating of release 1.3*). Status "passed" names the run that covers it.
      - The invariant is checked by the gating checker.
      - ``make gating-check`` (8 to 9,568 errors without ``hit_q``),
        ``make gating-equivalence`` (the copy without ``hit_q`` differs
-       from release 1.2's ``l2_tlb`` at its ports in frame 5)
+       from the ungated ``l2_tlb`` at its ports in frame 5)
      - passed
    * - CG-5
      - An enable unknown or late after reset: every term of ``wdata_load``
@@ -287,3 +287,75 @@ gating of release 1.3*). Status "passed" names the run that covers it.
      - Plan text corrected; sign-off times shift mode.
      - sign-off ``slack``
      - passed, trial T13
+
+Release 1.4: APB read across a core reset, L2 fill way and error count
+----------------------------------------------------------------------
+
+The release 1.4 rules of *Axbridge-TLB specification* (sections "Clocks and
+modes" and "Memories") and of *Axbridge-TLB interface* (sections "Resets" and
+"Registers") were reviewed against the requirements by a reviewer who had no
+part in them and read only the plan. The cases were worked by hand; R14-2 and
+R14-3 were then reproduced on the RTL of commit ``8cf8caf`` by directed tests
+of ``tb/directed_tb.sv`` (``make directed``), which fail there and pass on the
+RTL that fixes them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 12 8
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R14-1
+     - A core reset of one cycle clears the acknowledge of an APB write
+       before ``pclk`` samples it, and the request is still high after the
+       reset. The plan did not say whether the core half performs it again
+       or the APB access hangs.
+     - serious (plan gap)
+     - The plan states what the bridge does: the core half leaves reset not
+       ready until it sees the request low, so nothing is performed twice,
+       and the APB half completes with ``pslverr`` after four samples of not
+       ready, or normally with the word the acknowledge was raised with.
+     - ``+test=apb_read_core_reset`` (12 starts of a 3-cycle reset, CTRL
+       and 0x11C), ``+test=resets``
+     - passed; a reset shorter than a ``pclk`` cycle is not simulated
+   * - R14-2
+     - An L2 hit presented two cycles after a walk's completion met the
+       write of the walk's fill, held in the L2 and ahead of lookups, and
+       completed at t+8, past the interface's t+7.
+     - moderate
+     - Lookups go ahead of a held fill, whose chosen way waits while only
+       reads pass; a fill held for 16 cycles goes ahead of lookups.
+     - ``+test=l2_hit_after_walk`` (k = 1 to 10; t+8 at k = 2 on
+       ``8cf8caf``)
+     - passed
+   * - R14-3
+     - A bad way of set T, found while the scrub of set S waited behind a
+       one-page invalidation, was neither scrubbed nor counted, and a fill
+       into T could overwrite it uncounted.
+     - moderate
+     - The scrubs wait in a queue of four sets, which never overflows
+       because lookups are held while one waits.
+     - ``+test=err_two_sets`` (two and three sets, invalidation 0 to 8
+       cycles later; 7 failures on ``8cf8caf``)
+     - passed
+   * - R14-4
+     - A second fill is handed over while the L2 still holds one.
+     - minor (plan gap)
+     - The plan states that the hand-over waits, which holds the next walk,
+       and that any macro write from the fill's read to its write makes the
+       read stale.
+     - ``+test=l2_fill_way`` (12 pages of one set over consecutive cycles)
+     - passed
+   * - R14-5
+     - An L2 way with both words bad: "each bad word is one error" suggests
+       two.
+     - minor (plan gap)
+     - The plan states that such a way counts one error, source 1, since
+       the data word is checked only behind a good tag word.
+     - ``+test=err_count`` (bad tag words, bad data words, mixed ways)
+     - passed for tag-only and data-only ways; a way with both words bad
+       is not simulated

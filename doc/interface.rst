@@ -402,7 +402,9 @@ translation. While the core domain is in reset, an APB access completes with
 ``pslverr`` high and changes nothing. An access already crossing when the
 core reset starts completes either normally or with ``pslverr``, and one that
 completes with ``pslverr`` was not performed, except that an ``ARRAY_CMD``
-write may already have written its macro word. Every register write is
+write may already have written its macro word. A read that completes normally
+returns the value the register held when the read was performed, before the
+reset. Every register write is
 idempotent, and after the reset the registers hold their reset values. An
 access that reaches the core domain after its reset has ended is performed
 normally.
@@ -454,8 +456,13 @@ offset  name                type  reset       fields
   fields.
 * ``ERR_COUNT`` counts every error, saturating at 0xFFFF. Each bad word is
   one error, so a walk-cache way with both words bad counts two (source 3,
-  then 4, on consecutive cycles). Errors from the L2 and the walk cache in one
-  cycle on an empty log record the L2 error and set ``OVERFLOW``. A clearing
+  then 4, on consecutive cycles). An L2 lookup that finds n bad ways counts n
+  and, on an empty log, records the lowest of them and sets ``OVERFLOW`` when
+  n is above 1. A bad L2 word is counted once, however many lookups read it
+  before its way is cleared. An L2 way whose tag word is bad counts one error
+  (source 1), since its data word is then not checked. Errors from the L2 and
+  the walk cache in one cycle on an empty log record the L2 error and set
+  ``OVERFLOW``. A clearing
   write in the same cycle as a new error clears the log and records the new
   error; a write of ``ERR_COUNT`` in such a cycle leaves the count of that
   cycle's errors.

@@ -50,7 +50,7 @@ wrappers               ``sram_256x64`` (fakeram_256x64), ``sram_128x64``
 ``L1_ENTRIES`` was planned at 64, and the first synthesis set it to 80 (see
 "Outline and bands" below). The other sizes are fixed.
 
-The RTL is frozen at commit ``d63b059``. A later RTL change needs a reason
+The RTL is frozen at commit ``3edaee9``. A later RTL change needs a reason
 from a report, a review or a failing test, written in its commit message.
 
 Pipeline
@@ -95,7 +95,8 @@ asserts it.
 The L1 fill port goes to a walk result first. An L2 hit whose result arrives
 in a cycle in which a walk result waits for its L1 fill is not filled into the
 L1, and its waiters complete as usual. This keeps a stream of L2 hits from
-holding up the next walk, which starts only after the previous walk's fills.
+holding up the next walk, which starts only once the previous walk's result
+has filled the L1 and been handed to the L2 (see `Memories`_).
 
 Three translations a cycle are sustained while all three ports hit. The
 testbench measures this in its workload run.
@@ -219,14 +220,32 @@ read as errors. Parity is checked beside the macros in the read cycle:
 * The data word is checked only where its tag word is valid with good parity.
 * In the walk cache, both words are checked only where the valid flop is set.
 
-A parity error reads as a miss of that way, writes an invalid tag word (or
-clears the valid flop) and is logged in ``ERR_LOG`` and ``ERR_COUNT``.
+A parity error reads as a miss of that way. In the L2 the way is scrubbed,
+which writes the invalid word into both its macros, and in the walk cache its
+valid flop is cleared. Each bad word is logged in ``ERR_LOG`` and counted in
+``ERR_COUNT`` once. An L2 lookup reports every bad way it finds, less those
+of its set that wait for their scrub or were scrubbed after the lookup read
+them, since lookups issued before a scrub's write read its words again. An L2
+way whose tag word is bad counts once, because its data word is not checked.
+The scrubs wait in a queue of four sets, and a set already queued takes the
+new bad ways into its entry. Lookups are held while a scrub waits, and at most
+three more are then in flight, so the queue never overflows.
 
-Each macro has one port. Its users take it in the order: invalidation or sweep,
-fill, APB array access, lookup. An array access takes the port for one cycle.
-An L2 fill writes the tag and data macros of one way in one cycle, into an
-invalid way of the set if there is one, otherwise into a round-robin victim.
-Which way is replaced is free, and the testbench must not depend on it.
+Each macro has one port. Its users take it in the order: invalidation or
+sweep, parity scrub, APB array access, lookup, fill. A fill held for 16 cycles
+goes ahead of lookups and array accesses, so that a stream of L2 hits cannot
+hold up the next walk. An array access takes the port for one cycle. The miss
+queue hands an L2 fill over in one cycle, or waits while the L2 still holds
+the previous one. The L2 reads the fill's set again and chooses the way from
+that read, into an invalid way of the set if there is one, otherwise into a
+round-robin victim, whose pointer moves at each fill into a full set. The tag
+and data macros of that way are written in one cycle, at the earliest four
+cycles after the read. A macro write issued from the read until the fill's
+write, to any set, makes the read stale and the set is read again, and an
+invalidation drops a held fill. Fills whose lookups overlapped thus still go
+to different invalid ways, and a fill after a walk's completion never delays
+an L2 hit. Which way is replaced is otherwise free, and the testbench must not
+depend on it.
 
 Invalidation
 ------------
@@ -366,7 +385,12 @@ section "Resets". Inside the block, while the core domain is in reset:
   cycle after reset sees no change of root.
 * An APB access that was already crossing when the reset started may complete
   normally or with ``pslverr``. The registers hold their reset values
-  afterwards in either case.
+  afterwards in either case. The core half of the bridge leaves reset not
+  ready and stays so until it sees the request low, so a request raised
+  before the reset is never performed twice. The APB half completes the
+  access normally if the acknowledge reaches it, with the word the
+  acknowledge was raised with, and otherwise with ``pslverr`` once it has
+  seen the core half not ready for four ``pclk`` samples.
 
 The macros keep their words through reset. In the first cycle after reset the
 block starts a sweep of all 256 L2 sets, and lookups wait in the miss queue
@@ -408,7 +432,12 @@ shift   10 ns                   10 ns              ``scan_en`` = 1
 
 Register requests and data cross between the domains through a four-phase
 request and acknowledge handshake of two-flop synchronizers, with the address
-and data held in the sending domain until the acknowledge is seen.
+and data held in the sending domain until the acknowledge is seen. The core
+half writes the read data and error flag only in the cycle it raises the
+acknowledge, and a core reset leaves them alone. An acknowledge that is still
+crossing when a core reset clears it is therefore sampled with the word it was
+raised with, and a read cut by the reset returns the value from before the
+reset.
 
 Constraints
 -----------
@@ -609,8 +638,9 @@ Clock tree
 
 One tree is built from ``clk`` on the south edge. The 32 macro clock pins hang
 on the register tree, because a separate macro tree arrives early and costs
-hold buffers at the macros' 50 ps hold. Each macro is fed 60 ps ahead of its
-nearest register leaf, which covers most of that hold. Registers at ports must
+hold buffers at the macros' 50 ps hold. Each macro's clock tap is taken 90
+ps (at SS) ahead of the nearest free register leaf or of the earliest register
+that drives the macro, whichever comes first, which covers most of that hold. Registers at ports must
 arrive within 41.7 ps (5% of the period) of the mean arrival, since the port
 budgets count from the mean. Station 1 of the feedthrough is fed about 50 ps
 ahead of its own leaves, so that the north pins, whose minimum input delay is
@@ -665,8 +695,9 @@ registers                                    gates  enable
 release 1.0)
 ===========================================  =====  ======================================
 
-``wdata_load`` is ``sweep_active | page_write | scrub_pending | fill_valid |
-(arr_valid & arr_write)``. The arbiter issues a write to a way only in a
+``wdata_load`` is ``sweep_active | page_write | scrub_pending | fill_way_valid |
+(arr_valid & arr_write)``, where ``fill_way_valid`` marks the cycle after a
+held fill's set read has chosen its way. The arbiter issues a write to a way only in a
 cycle in which one of these holds, and a macro reads its write-data register
 only in the cycle its registered write enable is high, so the registers load
 the issued word in every cycle that can write, in every way, and what they
@@ -719,10 +750,11 @@ own clock pin in both modes at SS and FF; its hold has the lead of the gate
 over the enable's launching registers in hand. The buffers of each gate's
 own tree are moved to LVT once the tree is built: 389 gates with a tree each
 took the clock network's cell leakage at SS from 314 to 524 uW in SLVT. The
-macros' clock taps are counted 90 ps ahead of the nearest free leaf or of the
-earliest register that drives the macro, whichever comes first, since the
-ways' write-data registers behind gates came within 10 to 20 ps of their
-macros' edge at FF and took about 1,150 hold cells at 60 ps.
+macro clock lead (section "Clock tree") counts from the earliest register
+that drives the macro as well as from the nearest free leaf, since the ways'
+write-data registers behind gates came within 10 to 20 ps of their macros'
+edge at FF and took about 1,150 hold cells with a lead of 60 ps from the leaf
+alone.
 
 *Station 1.* The station rule of the clock tree (*Run R8: hold cells and the
 clock plan*) feeds station 1's leaf buffers from higher up the tree, but each
