@@ -143,30 +143,33 @@ What the routed database shows
 The figures below are those of the run named at the top of this note.
 
 * Every segment has positive setup slack at SS and positive hold slack at FF.
-  Setup is tightest on the walker response inputs (+14.7 ps), the
-  data-cache response inputs (+15.4 ps) and the request into the macro input
-  registers (+15.8 ps): the threshold recovery stage moves cells to higher
-  thresholds until paths keep 15 ps. Hold is tightest at the macro pins
-  (+4.7 ps, against the macros' 50 ps hold requirement) and on the pin
-  segments, where repair leaves every port path at least +7 ps at FF.
+  Setup is tightest on the walk result and walk request crossings between
+  the walk sequencer and the miss queue (+15.7 and +18.7 ps), the request
+  into the macro input registers (+16.8 ps) and the macro read data into the
+  capture registers (+24.1 ps): the threshold recovery stage moves cells to
+  higher thresholds until paths keep 15 ps, and paths from or to a pin 35
+  ps. Hold is tightest at the macro pins (+5.1 ps,
+  against the macros' 50 ps hold requirement) and on the pin segments, where
+  repair leaves every port path at least +10 ps at FF (*Axbridge-TLB
+  integration notes*, section "Port budgets").
 * The feedthrough stations are where the plan puts them, station 1 in the
   north band and station 2 in the south band, and every bit stands in its
   own pin column. Each run net joins its driver in the north fence to its
   station 2 flop and nothing else, so the middle segment has no repeater.
-  The 288 data and ECC bits are driven by INVx13, the 12 control bits by the
-  NOR2x2 that applies the reset, and the longest run is 184.2 um. M7 carries
-  96.3% of the segment's wire. The rest is the pin access at both ends and
-  the short nets from station 1 to the driver, which also carry the scan
-  input of the next flop in the chain.
-* The north pin segment carries 974 buffers, at most four on a bit. They
+  The 288 data and ECC bits are driven by ``INVx13``, and each of the 12
+  control bits by a ``BUFx12`` of its own behind the NOR2 that applies the
+  reset. The longest run is 184.2 um. M7 carries 96.3% of the segment's
+  wire. The rest is the pin access at both ends and the short nets from
+  station 1 to the driver, which also carry the scan input of the next flop
+  in the chain.
+* The north pin segment carries 1,449 buffers, at most six on a bit. They
   are hold buffers: the pins have no minimum input delay, and the reference
   edge of the port budgets comes early by its derate. Station 1 is clocked
   ahead of the other port registers (see *Axbridge-TLB integration notes*,
-  section "Clock plan"), which took the segment from 1,706 buffers in
-  release 1.0.
+  section "Clock plan").
 * The capture registers of each way stand in the strip along its column's
-  pin edge (x 76 to 188 um), so read data no longer crosses a column before
-  it is captured.
+  pin edge (x 76 to 188 um), so read data is captured before it crosses a
+  column.
 * The ``ptw_resp_entry`` pins range over the whole height of the east edge.
 * The registers behind ``dc_resp_rdata`` belong to the token sequencer and
   reach well below the north band, while the registers of the return check

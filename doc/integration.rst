@@ -8,70 +8,18 @@ layer over the block to the chip's router. What the ports do is specified in
 *Axbridge-TLB interface*, and the floorplan behind these notes in
 *Axbridge-TLB specification*, section "Floorplan".
 
-The measured figures below come from the layout of release 1.1, run R10
-(built by ``make signoff`` from a clean checkout of commit ``20be346``; run R8
-built the same layout), with the feedthrough bits in ten groups between power
-straps and each bit's stations in its pins' column. Each table names the file
-or the command it was read from.
+The measured figures below are those of the signed-off layout of release
+1.4, run R25 (``make signoff`` from a clean checkout of commit ``1c3a31c``,
+with the RTL frozen at ``3edaee9``), which routes 78,361 cells. The
+feedthrough bits stand in ten groups between power straps, with each bit's
+stations in its pins' column. Each table names the file or the command it was
+read from. Run R25 gives ``SIGNOFF PASS``, with 28 checks passed and the six
+others not applicable to this block, and the project's own checks that
+``make signoff`` runs after it pass as well.
 
-Release 1.3
------------
-
-Release 1.3 is a new RTL revision laid out afresh (run R16): the release 1.2
-register ``RET_MISMATCH_COUNT`` is in the RTL, and the clock-gating plan of
-*Axbridge-TLB specification*, section "Clock gating (release 1.3)", gates
-the L2 ways' word registers in the RTL and the register enables of eight bits
-or more in synthesis. For the chip it changes the following:
-
-* The netlist, the SS and FF Liberty views, the SPEF and the GDS are new
-  (``make gds views``). The block holds 389 clock gates (``ICGx1``), each
-  with its test enable on ``scan_en``, so that shift clocks every flop
-  whatever the enables hold; capture clocks the gated flops by their
-  enables.
-* The clock tree runs through the gates; the buffers of each gate's own tree
-  are LVT, the free tree SLVT. Insertion delay, skew and the port registers'
-  spread are given in the README's release 1.3 table from run R16.
-
-It does not change the following:
-
-* the pins, their order and the LEF abstract, which are byte for byte those
-  of release 1.1 (the floorplan places each pin from release 1.1's abstract);
-* the outline, the grid, the register map beyond release 1.2, the latencies
-  at the ports, the throughput, the feedthrough's two cycles and the port
-  budgets (``make port-budget``: every port group keeps at least +6 ps of
-  hold at FF).
-
-The figures in the sections below are those of release 1.1 where not
-stated otherwise.
-
-Release 1.2
------------
-
-Release 1.2 is release 1.1 with one functional ECO, ``return_count``, made on
-its routed database. For the chip it changes the following:
-
-* The APB map gains ``RET_MISMATCH_COUNT`` at 0x28, and an access to 0x28 no
-  longer completes with ``pslverr`` (*Axbridge-TLB interface*, section
-  "Registers"). Software that relied on an error at 0x28 now sees a completed
-  access.
-* The netlist, the SS and FF Liberty views and the SPEF are new, from the
-  ECO's layout (``make eco-layout`` writes them to
-  ``build/eco/return_count/views/``). The ECO added 218 cells and removed 72
-  inside the configuration registers, and moved 92 logic cells of the start
-  one threshold faster; no cell of release 1.1 moved.
-
-It does not change the following, which the ECO's own checks hold it to:
-
-* the pins, their order and the LEF abstract, which are byte for byte those
-  of release 1.1 (``make eco-checks``, ``eco-check-views``);
-* the outline, the placement of every start cell, the clock tree's cells and
-  places, and the M8 and M9 grid (sign-off's ``frozen`` check);
-* the latencies at the ports, the throughput and the port budgets; the
-  feedthrough's 300 station-to-station nets keep their wires
-  (``scripts/station_run_compare.py``).
-
-The figures in the sections below are those of release 1.1. Where the ECO
-moved one of them, the README's release 1.2 table gives both.
+The APB map holds ``RET_MISMATCH_COUNT`` at 0x28, and an access to 0x28
+completes without ``apb_pslverr`` (*Axbridge-TLB interface*, section
+"Registers").
 
 Clocks
 ------
@@ -106,66 +54,84 @@ which holds the ``pclk`` flops, on ``pclk``. In shift mode every port gets
 4 ns of the 10 ns period outside the block. ``scan_en`` is held at 0 in
 functional operation.
 
-The clock insertion delay of the timing views, read from the
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
-``build/views/axbridge_tlb_slow.lib`` and ``axbridge_tlb_fast.lib``, which
-``make views`` wrote from the same routed database, at 20 ps input slew and on
-the rising edge:
+The project's clock report (``make check-clock``) reads the rising-edge
+arrivals at every register and macro clock pin of the routed database, with
+extracted wires, one corner at a time:
 
-=========  ========================  ========================
-clock      SS, 0.63 V, 100 C (ps)    FF, 0.77 V, 0 C (ps)
-=========  ========================  ========================
-``clk``    254.9 to 332.2            165.7 to 215.7
-``pclk``   42.7 to 46.4              29.9 to 32.1
-=========  ========================  ========================
+=========  ======  ===============  =========  =========  ======================
+clock      corner  insertion at     mean (ps)  skew (ps)  macro clock pins (ps)
+                   registers (ps)
+=========  ======  ===============  =========  =========  ======================
+``clk``    SS      294.8 to 359.5   324.0      64.7       243.6 to 290.6
+``clk``    TT      220.0 to 272.3   242.3      52.3       184.1 to 225.4
+``clk``    FF      179.3 to 229.6   197.4      50.3       151.7 to 190.4
+``pclk``   SS      104.8 to 116.9   108.9      12.1       none
+``pclk``   TT      78.9 to 85.3     80.6       6.4        none
+``pclk``   FF      64.3 to 68.7     65.7       4.4        none
+=========  ======  ===============  =========  =========  ======================
 
-The first figure is the earliest clock pin in the block and the second the
-latest. The views hold the full table against input slew (at 318 ps the
-latest ``clk`` pin at SS is 352.3 ps). The port budgets below count from the
-clock's arrival at the register nearest the mean, which ``make port-budget``
-reads as 338.8 ps for ``clk`` and 62.1 ps for ``pclk`` at SS, and 184.3 ps and
-32.4 ps at FF. These include the ``BUFx4_ASAP7_75t_R`` that drives the clock
-pin in the SDC, which the views leave out.
+The worst clock pin slew, which the report reads at TT only, is 48.3 ps at a
+clock gate (``u_l2_tlb.way[4].u_data_wdata_gate.u_icg``) against its 60 ps
+limit. The SS and FF Liberty views, which ``make views`` writes from the same
+routed database, carry the insertion delay as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs against input slew.
+
+The port budgets below count from the clock's arrival at the register
+nearest the mean, which ``make port-budget`` reads as 351.4 ps for ``clk``
+and 119.8 ps for ``pclk`` at SS, and 181.6 ps and 61.1 ps at FF. These
+include the ``BUFx4_ASAP7_75t_R`` that drives the clock pin in the SDC, which
+the views leave out.
 
 Clock plan
 ----------
 
-One tree serves each clock. Its register leaves are balanced to 25 ps of
-skew, and three rules set arrivals on purpose (``flow/cts.tcl``):
+One tree serves each clock. The tree builder aims at 25 ps of skew between
+register leaves, and two rules set arrivals on purpose (``flow/cts.tcl``):
 
-* The 32 SRAM macros are fed from the tree 60 ps (at SS) ahead of their
-  nearest register leaf, each through its own ``BUFx6f_ASAP7_75t_SL``. The
-  macros need 50 ps of hold at their inputs, and the macro input registers
-  have over 400 ps of setup to give.
+* The 32 SRAM macros are fed from the tree 90 ps (at SS) ahead of their
+  nearest free register leaf or of the earliest register that drives them,
+  each through its own ``BUFx6f_ASAP7_75t_SL``. The macros need 50 ps of hold
+  at their inputs, and the paths from the macro input registers to the macro
+  pins keep +389.8 ps of setup at SS (*Axbridge-TLB bus plan*).
 * Station 1 of the feedthrough is fed from higher up the tree, as far as it
   can go without coming more than 28 ps before the registers' mean arrival at
   SS, so that the north pins, which have no minimum input delay, need fewer
-  hold buffers. The run to station 2 has over 400 ps of setup to give.
-* Clock gates stand in front of the 80 L1 entries (``clock_gate`` in the
-  RTL), with ``scan_en`` on their test enable, so every register shifts in
-  scan mode.
+  hold buffers. The run to station 2 keeps +391.7 ps of setup at SS.
 
-The project's clock report (``make check-clock``) puts the port registers
-within these offsets of their mean arrival, against the 41.7 ps that the
-specification allows:
+The netlist holds 412 clock gates (``ICGx1_ASAP7_75t_R``). The RTL places
+116 of them through ``clock_gate``, in front of the 80 L1 entries and the L2
+ways' write-data and captured-data registers, and synthesis adds 296 in place
+of the hold multiplexers of registers that share an enable. Every gate has
+``scan_en`` on its test enable, so shift clocks every flop whatever the
+enables hold, and capture clocks the gated flops by their enables. Each gate
+drives a tree of its own, whose buffers are LVT, while the free tree that the
+port registers hang on is SLVT.
 
-=======  ==========================  ====================================
-corner   worst port register (ps)    register
-=======  ==========================  ====================================
-SS       -38.0                       ``u_feedthrough.station1_ctrl[0]``
-TT       -27.0                       ``u_feedthrough.station1_ctrl[0]``
-FF       -20.8                       ``u_feedthrough.station1_ctrl[0]``
-=======  ==========================  ====================================
+The clock report puts the port registers within these offsets of their
+clock's mean arrival:
 
-Station 1 is the nearest to the limit. A chip that delays the north pins'
-data by more than the port budget's minimum of 0 gains hold there; one that
-moves the block's clock pin relative to its neighbours must keep the 41.7 ps.
+=========  ======  ==========  ============  ==============================================
+clock      corner  worst (ps)  allowed (ps)  register
+=========  ======  ==========  ============  ==============================================
+``clk``    SS      +27.9       41.7          ``u_invalidation_control.pin_inv_vpn[1]``
+``clk``    TT      +29.6       41.7          ``u_invalidation_control.pin_inv_vpn[1]``
+``clk``    FF      +31.9       41.7          ``u_invalidation_control.pin_inv_vpn[1]``
+``pclk``   SS      +8.0        500.0         ``u_apb_bridge.request_wdata[15]``
+``pclk``   TT      +4.7        500.0         ``u_apb_bridge.request_wdata[15]``
+``pclk``   FF      +2.9        500.0         ``u_apb_bridge.request_wdata[15]``
+=========  ======  ==========  ============  ==============================================
 
-Hold at the ports is repaired to 8 ps on extracted wires, 3 ps more than
-inside the block, so every port register has at least +7.0 ps of hold at FF in
-the block's own timing (table below). Flat timing at the chip may read hold 4 to 6 ps worse
-than the block alone, and the block leaves that much to it; the chip should
-keep its own hold margin at the block's pins beyond that.
+The allowance is 5% of the period, which for ``clk`` is the 41.7 ps that the
+specification allows. A chip that delays the north pins' data by more than
+the port budget's minimum of 0 gains hold at station 1. One that moves the
+block's clock pin relative to its neighbours must keep the 41.7 ps.
+
+Hold at the ports is repaired to 10 ps on extracted wires, 5 ps more than
+inside the block (``flow/config.tcl``), so every port register has at least
++10.0 ps of hold at FF in the block's own timing (table below). The extra
+5 ps is left for flat timing at the chip, which may read hold at the block's
+pins worse than the block alone. The chip should keep its own hold margin at
+the block's pins beyond that.
 
 Resets
 ------
@@ -260,32 +226,37 @@ uncertainty and the port register's clock offset from the mean arrival.
 group                ports  clock  outside  share    setup slack  used by     hold slack
                                    (ps)     (ps)     SS (ps)      block (ps)  FF (ps)
 ===================  =====  =====  =======  =======  ===========  ==========  ==========
-AGU requests         177    clk    300      533.3    +289.1       244.2       +7.0
-AGU responses        264    clk    330      503.3    +52.5        450.8       +49.4
-data cache in        204    clk    375      458.3    +15.4        442.9       +9.0
-data cache out       131    clk    375      458.3    +53.2        405.1       +34.8
-walker in            141    clk    450      383.3    +14.7        368.6       +11.4
-walker out           50     clk    450      383.3    +73.1        310.2       +60.2
-feedthrough in       300    clk    300      533.3    +291.1       242.2       +7.9
-feedthrough out      300    clk    300      533.3    +99.7        433.6       +57.6
-``rst_n``            1      clk    300      533.3    +286.8       246.5       +17.4
-core scan in         15     clk    300      533.3    +60.8        472.5       +12.9
-core scan out        15     clk    300      533.3    +61.9        471.4       +92.8
-APB in               47     pclk   4,000    6,000    +5,395.4     604.6       +8.5
-APB out              34     pclk   4,000    6,000    +5,665.8     334.2       +61.6
-``presetn``          1      pclk   4,000    6,000    +5,852.9     147.1       +11.4
-``scan_in[15]``      1      pclk   4,000    6,000    +5,839.3     160.7       +19.4
-``scan_out[15]``     1      pclk   4,000    6,000    +5,756.6     243.4       +79.7
+AGU requests         177    clk    300      533.3    +254.7       278.6       +10.0
+AGU responses        264    clk    330      503.3    +69.8        433.5       +54.7
+data cache in        204    clk    375      458.3    +35.2        423.1       +10.8
+data cache out       131    clk    375      458.3    +69.9        388.5       +60.8
+walker in            141    clk    450      383.3    +37.2        346.2       +11.7
+walker out           50     clk    450      383.3    +142.4       240.9       +46.5
+feedthrough in       300    clk    300      533.3    +217.5       315.8       +12.8
+feedthrough out      300    clk    300      533.3    +97.3        436.0       +58.0
+``rst_n``            1      clk    300      533.3    +277.5       255.8       +15.9
+core scan in         15     clk    300      533.3    +58.8        474.5       +13.3
+core scan out        15     clk    300      533.3    +79.3        454.1       +83.8
+APB in               47     pclk   4,000    6,000    +5,644.6     355.4       +13.2
+APB out              34     pclk   4,000    6,000    +5,582.7     417.3       +58.5
+``presetn``          1      pclk   4,000    6,000    +5,811.3     188.7       +20.6
+``scan_in[15]``      1      pclk   4,000    6,000    +5,823.5     176.5       +19.1
+``scan_out[15]``     1      pclk   4,000    6,000    +5,748.1     251.9       +84.3
 ===================  =====  =====  =======  =======  ===========  ==========  ==========
 
-The tightest setup is on the walker response valid (``ptw_resp_valid``,
-+14.7 ps) and the data-cache response (``dc_resp_rdata``, +15.4 ps), which
-the threshold recovery stage leaves at its 15 ps margin. The thinnest hold is
-+7.0 ps on the AGU requests (``agu1_vaddr[18]``) and +7.9 ps on the
-feedthrough inputs, so the chip's earliest data at those pins may come at
-most that much before the clock's arrival at the reference register. The
-shift mode is not part of this table; its 4 ns budgets pass in the sign-off
-slack check of run R10.
+The tightest setup is on the data-cache inputs (``dc_resp_rdata[15]``,
++35.2 ps) and the walker inputs (``ptw_root[7]``, +37.2 ps). Threshold
+recovery keeps 35 ps of setup on port paths, 20 ps more than inside the block
+(``flow/config.tcl``), because sign-off extracts the long wires at the pins
+slower than the flow reads them. Sign-off's own timing puts the block's
+worst setup at SS inside the block, at +20.9 ps against its goal of +10 ps
+(``u_l1_dtlb.entry[27].vpn[8]`` to ``port[0].u_lookup_port.response_ppn[32]``).
+The thinnest hold is +10.0 ps on the AGU requests (``agu0_vaddr[19]``) and
++10.8 ps on the data-cache inputs (``dc_ret_valid``), so the chip's earliest
+data at those pins may come at most that much before the clock's arrival at
+the reference register. The shift mode is not part of this table. Its 4 ns
+budgets pass in the sign-off slack check, with +5,517.1 ps of setup at SS on
+the worst path (``scan_in[12]`` to the scan input of an L1 register).
 
 Pins
 ----
@@ -293,7 +264,11 @@ Pins
 Positions are pin centres in um from the south-west corner of the die, as in
 the LEF abstract. The per-pin listing is ``build/views/axbridge_tlb.pins``,
 written by ``make views``. The west and east pins use M4 and M6, the north and
-south pins M5, and the feedthrough M7.
+south pins M5, and the feedthrough M7. Every pin except the 600 of the
+feedthrough is placed where the LEF abstract of release 1.1 put it
+(``flow/pin_plan.txt``, read by ``flow/pins.tcl``), so the neighbours can keep
+those positions from release 1.1. The feedthrough pins are placed from the
+power grid on each build (below).
 
 ======  =====================================  ====  ======  ============================
 edge    group                                  pins  layers  position along the edge
@@ -358,14 +333,14 @@ Buses
 The bus plan, with the stations, layers and repeaters of the feedthrough, the
 L2 macro address and read-data buses, the walker link and the data-cache
 return and the slack of each segment on the routed database, is in
-*Axbridge-TLB bus plan* (``doc/bus_plan.rst``).
+*Axbridge-TLB bus plan*.
 
 Supply and IR drop
 ------------------
 
-``VDD`` and ``VSS`` are M9 pins, 22 straps per rail running north to south
+``VDD`` and ``VSS`` are M9 pins, 44 straps per rail running north to south
 from y = 1.071 to 200.619 um (``build/views/axbridge_tlb.lef``). Each strap is
-1.6 um wide and each rail has one every 10.8 um. The first ``VSS`` strap
+1.6 um wide and each rail has one every 5.4 um. The first ``VSS`` strap
 starts at x = 2.496 um and the first ``VDD`` strap 2.6 um east of it.
 
 The block is fed at the chip's bumps. Sign-off models each rail's bumps on its
@@ -377,9 +352,9 @@ points 6 um apart along the strap (``scripts/bump_sources.py`` on
 ======  ==================================  ===========================  =====  ===========
 rail    bump x (um)                         bump y (um)                  bumps  feed points
 ======  ==================================  ===========================  =====  ===========
-VDD     19.296, 69.296, 119.296, 169.296,   24.08, 74.08, 124.08,        20     96
+VDD     19.296, 69.296, 119.296, 169.296,   24.08, 74.08, 124.08,        20     204
         219.296                             174.08
-VSS     44.296, 94.296, 144.296, 194.296    24.08, 74.08, 124.08,        16     84
+VSS     44.296, 94.296, 144.296, 194.296    24.08, 74.08, 124.08,        16     156
                                             174.08
 ======  ==================================  ===========================  =====  ===========
 
@@ -394,19 +369,19 @@ from the bump, and the drop in the package and the bumps is the chip's.
 ======  ===========  ===============================================================
 rail    limit        static drop of the block (sign-off ``ir`` check)
 ======  ===========  ===============================================================
-VDD     3%, 21 mV    1.70%, 11.9 mV, at the walk-cache macros (run R10)
-VSS     3%, 21 mV    2.33%, 16.3 mV, at the walk-cache macros (run R10)
+VDD     3%, 21 mV    1.69%, 11.8 mV, at the walk-cache macros
+VSS     3%, 21 mV    2.29%, 16.1 mV, at the walk-cache macros
 ======  ===========  ===============================================================
 
-The drop is analysed at the workload run's activity (192.0 mW in run R10).
-Sign-off adds 1.6 mW for each ``sram_256x64`` and 0.9 mW for each
-``sram_128x64`` (45.6 mW for the 32 macros) to each macro's own Liberty clock
-power, so the macros draw 153.1 mW, about twice what the specification
-states. Of the chip's drop budget the block uses these figures, counted from
-the bump. The earlier layout of run R2, with the bus in one run over the field,
-read 78.5% and 74.7% under the feedthrough, because that band had no via stack
-from its M5 straps to the mesh. The groups above exist to give it those
-stacks.
+The drop is analysed at the workload run's activity (187.0 mW at TT). Sign-off
+adds 1.6 mW for each ``fakeram_256x64`` and 0.9 mW for each
+``fakeram7_128x64`` (45.6 mW for the 32 macros) to each macro's own Liberty
+clock power, so the macros draw 153.1 mW, more than three times what the
+specification states. Of the chip's drop budget the block uses these figures,
+counted from the bump. The band under the feedthrough reaches the mesh only
+through the via stacks in the gaps between the feedthrough groups (section
+"Pins"), so a bus laid in one run over the field would leave that band without
+a path from its M5 straps to the mesh.
 
 Keep-outs and blockages
 -----------------------
@@ -426,6 +401,10 @@ station fences                          ``station_north`` at x = 106.866 to 157.
                                         y = 184.680 to 200.610 um, ``station_south`` at
                                         the same x and y = 1.080 to 14.040 um, each
                                         holding the 300 flops of its station
+way-logic fences                        ``way_strip0`` to ``way_strip5``, 3.24 um wide
+                                        along the pin edge of each L2 macro column
+                                        and y = 15.120 to 183.408 um, each holding the
+                                        logic of its column's ways
 LEF abstract obstructions               the whole block, 242.028 x 201.690 um, on M1 to
                                         M9 and on the threshold-voltage layers
 ======================================  =================================================
@@ -449,7 +428,6 @@ but the following figures remain estimates:
   and the walk cache, and so the slack of the buses that end at the macros;
 * the hold margin at the macro pins at FF;
 * the macro power (the view's own plus the stated 1.6 mW and 0.9 mW), the
-  workload power of run R10 (192.0 mW, 153.1 mW of it in the macros) and the
-  static drop that rests on it.
+  workload power that includes it and the static drop that rests on it.
 
 The macros also have no layout, so DRC and LVS take them as black boxes.
