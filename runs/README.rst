@@ -16,14 +16,17 @@ E7 ran on the rebuilt R10 layout; the E1-E6 row gives the worst of them, and
 each trial's figures are in its record. The clock-gating trials T9a to T16
 of release 1.3 ran from synthesis, in scratch checkouts or in the main
 one; the T9-16 row gives the worst of them. The slack and hold of R16 to
-R21 are sign-off's. R20 repeats R19 on a commit that adds own checks and
+R21 and of R24 to R26 are sign-off's. R20 repeats R19 on a commit that adds own checks and
 changes no input of the layout or of sign-off. R21 rebuilds tag ``v1.2``
 (release 1.1's layout and the ECO, whose setup was +20.8 ps), each step of
 its whole run on its own since the locked bench fails the tag's ``lock``
 item; its figures are those of the release 1.1 configuration. R22 and R23
 rebuild tag ``v1.1`` so; R22's sign-off run compared no locked files
 (``lock`` not applicable) and its SLVT step did not run, so R23 repeats it
-with the corrected script.
+with the corrected script. T19 to T21 are the layout trials of release 1.4
+(flow figures; T20 is R24's layout) and ``v1.3`` in that record is the tag
+rebuilt for its census. R24 failed sign-off's setup goal alone; R25 is the
+whole run of release 1.4 and R26 its release run on R25's build.
 
 =====  ==========  ================  =========  =========  ==========  ========  =====  ==========  ===========================
 run    commit      stage reached     WNS (ps)   TNS (ps)   hold (ps)   overflow  DRC    area (um2)  record
@@ -65,4 +68,9 @@ R20    7ee0e90     release (whole)   +15.3      0          +3.3 (FF)   355      
 R21    99fe1f9     tag v1.2 (whole)  +12.8      0          +0.9 (FF)   744       0      12,277      `r21_tag_rebuild.rst`
 R22    a5d4379     tag v1.1 (whole)  +12.8      0          +0.9 (FF)   744       0      12,277      `r21_tag_rebuild.rst`
 R23    a5d4379     tag v1.1 (whole)  +12.8      0          +0.9 (FF)   744       0      12,277      `r23_tag_rebuild_excerpt.txt`
+T19    (working)   final             +14.9      0          +5.1 (FF)   463       0      12,203      `r24_release_1_4.rst`
+T20    3edaee9     final             +15.0      0          +5.1 (FF)   882       0      12,413      `r24_release_1_4.rst`
+T21    (scratch)   final             +15.0      0          +5.0 (FF)   735       0      12,355      `r24_release_1_4.rst`
+R24    3edaee9     sign-off (whole)  +6.2       0          +2.5 (FF)   882       0      12,413      `r24_release_1_4.rst`
+R25    1c3a31c     sign-off (whole)  +20.9      0          +2.6 (FF)   882       0      12,413      `r25_signoff_excerpt.txt`
 =====  ==========  ================  =========  =========  ==========  ========  =====  ==========  ===========================
