@@ -73,4 +73,5 @@ T20    3edaee9     final             +15.0      0          +5.1 (FF)   882      
 T21    (scratch)   final             +15.0      0          +5.0 (FF)   735       0      12,355      `r24_release_1_4.rst`
 R24    3edaee9     sign-off (whole)  +6.2       0          +2.5 (FF)   882       0      12,413      `r24_release_1_4.rst`
 R25    1c3a31c     sign-off (whole)  +20.9      0          +2.6 (FF)   882       0      12,413      `r25_signoff_excerpt.txt`
+R26    584a85b     release           +20.9      0          +2.6 (FF)   882       0      12,413      `r25_signoff_excerpt.txt`
 =====  ==========  ================  =========  =========  ==========  ========  =====  ==========  ===========================

@@ -110,6 +110,16 @@ L2 by induction to depth 2, three controls differ) and the random-start gate
 simulation (60 of 60 on the synthesized and on the routed netlist).
 ``make signoff`` exited 0.
 
+R26 is ``signoff run signoff/axbridge_tlb.toml --release -j 8`` on a clean
+checkout of ``584a85b`` (the documents and run records of release 1.4 and
+R25's record added to ``1c3a31c``, no input of the layout changed) with a
+copy of R25's build folder. It gave SIGNOFF PASS with 29 checks passed,
+the record check 23 of 23 within R25's recorded figures, and nothing open
+(35 min). The project's own row in ``signoff/pending`` (hold cells) does
+not enter sign-off's verdict. Release 1.4 is tagged ``v1.4`` on
+``584a85b``. The excerpt of R25 and R26 is ``r25_signoff_excerpt.txt``,
+written by ``scripts/signoff_excerpt.py`` from both logs.
+
 =================================  ==============  ==============
 figure                             release 1.3     R25
                                    (R19, R20)

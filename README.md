@@ -12,9 +12,12 @@ bus, and an APB slave on its own clock. It is one flat ASAP7 block at
 **Status: release 1.4 is signed off.** Run R25 is `make signoff
 SIGNOFF_ARGS=--record` from a clean checkout of `1c3a31c` with an empty
 build folder: SIGNOFF PASS with 28 checks passed and the record written,
-and every own check passing. The RTL is frozen at `3edaee9`; `1c3a31c` adds
-the flow's port setup margin after run R24 on `3edaee9` missed sign-off's
-setup goal by 3.8 ps on one scan input. What stays
+and every own check passing. Run R26, `signoff run --release` on a clean
+checkout of `584a85b` with a copy of R25's build, gives SIGNOFF PASS with 29
+checks passed and nothing open; release 1.4 is tagged `v1.4` on `584a85b`.
+The RTL is frozen at `3edaee9`; `1c3a31c` adds the flow's port setup margin
+after run R24 on `3edaee9` missed sign-off's setup goal by 3.8 ps on one
+scan input. The commits after `584a85b` add run records only. What stays
 open is listed under "Status" below; the hold cells are over release 1.1's
 target. The release tags are in [runs/release_tags.txt](runs/release_tags.txt);
 `make tags` sets those that a checkout lacks.
@@ -99,7 +102,7 @@ another source.
 | control outputs and clock-gate enables after reset, four-state | none unknown | pass, 406 clk and 32 pclk cycles; 116 gate enables | R25, `make check-reset` |
 | power, workload run | (for IR) | 187.0 mW, of which 153.1 mW in the macros (estimate) and 33.9 mW in the standard cells | R25 |
 | global route | no overflow before detailed routing | 882 tracks over the adjusted capacity, none over the real one: **open** | R25 (flow) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed, record written) | R25 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed, record written); release run SIGNOFF PASS (29 passed, nothing open) | R25, R26 |
 
 The SRAM macros have typical-only timing views and no layout, so every
 figure that touches them (macro paths, macro power and IR drop) is an
@@ -113,7 +116,7 @@ estimate, and DRC and LVS take them as black boxes.
 | 1.1 | `v1.1`, `a5d4379` | hold cells, area, leakage and the feedthrough's M7 run through the clock plan and threshold recovery | R8 to R11 |
 | 1.2 | `v1.2`, `99fe1f9` | a functional ECO on the release 1.1 database: `RET_MISMATCH_COUNT` at 0x28 | R13, R14 |
 | 1.3 | `v1.3`, `5836e00` | a new RTL revision with the ECO and clock gating, for standard-cell power and hold cells | R15 to R20 |
-| 1.4 | RTL `3edaee9`, layout `1c3a31c` | three RTL faults and two review findings mended, laid out afresh | R24, R25 |
+| 1.4 | `v1.4`, `584a85b` (RTL `3edaee9`, layout `1c3a31c`) | three RTL faults and two review findings mended, laid out afresh | R24 to R26 |
 
 Each tag holds the README, documents and run records of its release.
 `scripts/tag_rebuild.sh TAG WORK_DIR [THREADS]` rebuilds a tag in a clean
