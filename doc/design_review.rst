@@ -140,8 +140,9 @@ runs/.
      - A store to a page cached with D = 0 gets ``ASSIST``, and its replay
        finds the same entry and gets ``ASSIST`` again for ever.
      - serious
-     - The page is removed from the L1 and L2 before the ``ASSIST`` response
-       or completion, so that the replay walks.
+     - The page is removed from the L1 and L2, so that no request presented
+       in the cycle of the ``ASSIST`` response or completion, or later, finds
+       it, and the replay walks.
      - ``+test=review2``
      - passed
    * - R2-4

@@ -322,8 +322,11 @@ with the same marks, hold and widening:
 
 * On an L1 hit, the entry is cleared at the end of t+2 through the registered
   hit vector, and the L2 part starts in t+2.
-* On an L2 hit, the result fills nothing, and the way found by the hit gets an
-  invalid tag word before the completion is sent.
+* On an L2 hit, the result is sent to the L1 as a fill, like that of any L2
+  hit. The removal starts in the cycle in which the completion leaves, which
+  is its cycle i+1 in section "Invalidation" above: the L1 drops that fill if
+  it has not been written yet, or else clears the entry, and the L2 part then
+  gives the way an invalid tag word.
 
 Unlike other invalidations, the removal neither clears the walk cache nor stops
 walks in flight from filling it. The core changes only the leaf's D bit before

@@ -195,13 +195,6 @@ Open:
 - Not simulated: a core reset shorter than a `pclk` cycle during an APB
   access (design review R14-1, whose case the plan now answers) and an L2
   way with both words bad (R14-5).
-- Read from the RTL and not simulated: an L2 hit that gives `ASSIST` is
-  filled into the L1 like any L2 hit, and the removal of its page that
-  follows clears it, while *Axbridge-TLB specification*, section "ASSIST
-  from a cached translation", says that such a result fills nothing and
-  that the way is cleared before the completion is sent; the removal starts
-  in the cycle the completion leaves. The interface's rule that a later
-  request never finds the old entry is not affected.
 - The SRAMs have typical-only timing views and no layout, so their paths,
   power and IR drop are estimates. Sign-off adds the limits' macro power to
   each macro's Liberty clock power, so the drop is judged at more than three
